@@ -3,11 +3,15 @@ module amx_rejoin
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   test_se,
 
   input  logic [NUM_PORTS-1:0]                   alloc_valid,
   input  logic [NUM_PORTS-1:0][TAG_W-1:0]        alloc_tag,
   input  logic [NUM_PORTS-1:0]                   alloc_is64,
   output logic [NUM_PORTS-1:0][SLOT_W-1:0]       alloc_slot,
+
+  input  logic [NUM_PORTS-1:0]                   dup_mark,
+  input  logic [NUM_PORTS-1:0][SLOT_W-1:0]       dup_slot,
 
   input  logic [NUM_SLICES-1:0]                  ack_valid,
   input  logic [NUM_SLICES-1:0][SLC_ROUTE_W-1:0] ack_route,
@@ -32,9 +36,8 @@ module amx_rejoin
 
   logic [NUM_SLICES-1:0]             ack_dup;
   logic [NUM_SLICES-1:0]             ack_link_down;
-  logic [NUM_SLICES-1:0]             ack_combined;
   logic [NUM_SLICES-1:0][SLOTS-1:0]  main_slot;
-  logic [NUM_SLICES-1:0][SLOTS-1:0]  dup_slot;
+  logic [NUM_SLICES-1:0][SLOTS-1:0]  dup_route_slot;
 
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0]            main_reach;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0]            dup_reach;
@@ -44,7 +47,10 @@ module amx_rejoin
   logic [NUM_PORTS-1:0][SLOTS-1:0] set_half0;
   logic [NUM_PORTS-1:0][SLOTS-1:0] set_half1;
   logic [NUM_PORTS-1:0][SLOTS-1:0] set_link_down;
-  logic [NUM_PORTS-1:0][SLOTS-1:0] set_combined;
+  logic [NUM_PORTS-1:0]             mark_valid;
+  logic [NUM_PORTS-1:0][SLOT_W-1:0] mark_slot;
+  logic [NUM_PORTS-1:0][SLOTS-1:0]  slot_load;
+  logic [NUM_PORTS-1:0][SLOTS-1:0]  slot_clk;
 
   logic [NUM_PORTS-1:0][SLOTS-1:0][TAG_W-1:0] slot_tag;
   logic [NUM_PORTS-1:0][SLOTS-1:0]            slot_is64;
@@ -64,9 +70,8 @@ module amx_rejoin
     for (int k = 0; k < NUM_SLICES; k++) begin
       ack_dup[k] = ack_route[k][ROUTE_DUP];
       ack_link_down[k] = ack_status[k][ACK_LINK_DOWN];
-      ack_combined[k] = ack_status[k][ACK_COMBINED] | ack_dup[k];
       main_slot[k] = SLOTS'(1) << ack_route[k][ROUTE_SLOT +: SLOT_W];
-      dup_slot[k] = SLOTS'(1) << ack_route[k][ROUTE_DUP_SLOT +: SLOT_W];
+      dup_route_slot[k] = SLOTS'(1) << ack_route[k][ROUTE_DUP_SLOT +: SLOT_W];
     end
   end
 
@@ -78,7 +83,7 @@ module amx_rejoin
         dup_reach[p][k] = ack_valid[k] & ack_dup[k] & (ack_route[k][ROUTE_DUP_PORT +: PORT_W] == PORT_W'(p));
         reach_half1[p][k] = dup_reach[p][k] ? ack_route[k][ROUTE_DUP_HALF] : ack_route[k][ROUTE_HALF];
         for (int s = 0; s < SLOTS; s++) begin
-          reach[p][s][k] = (main_reach[p][k] & main_slot[k][s]) | (dup_reach[p][k] & dup_slot[k][s]);
+          reach[p][s][k] = (main_reach[p][k] & main_slot[k][s]) | (dup_reach[p][k] & dup_route_slot[k][s]);
         end
       end
     end
@@ -91,18 +96,54 @@ module amx_rejoin
         set_half0[p][s] = |(reach[p][s] & ~reach_half1[p]);
         set_half1[p][s] = |(reach[p][s] & reach_half1[p]);
         set_link_down[p][s] = |(reach[p][s] & ack_link_down);
-        set_combined[p][s] = |(reach[p][s] & ack_combined);
       end
     end
   end
 
+  // duplicate marks
+  // The hub knows at E2 which commands a duplicate serves, so the combined bit is
+  // set from there one cycle later and needs no decode of the acknowledges.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= '0;
+    end else begin
+      mark_valid <= dup_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_slot <= dup_slot;
+  end
+
   // slot table
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign slot_load[p][s] = alloc_valid[p] && tail[p][SLOT_W-1:0] == SLOT_W'(s);
+
+      amx_clock_gate u_tag_gate (
+        .clk     (clk),
+        .enable  (slot_load[p][s]),
+        .test_se (test_se),
+        .gclk    (slot_clk[p][s])
+      );
+
+      logic [TAG_W-1:0] tag;
+      logic             is64;
+
+      always_ff @(posedge slot_clk[p][s]) begin
+        tag <= alloc_tag[p];
+        is64 <= alloc_is64[p];
+      end
+
+      assign slot_tag[p][s] = tag;
+      assign slot_is64[p][s] = is64;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (alloc_valid[p] && tail[p][SLOT_W-1:0] == SLOT_W'(s)) begin
-          slot_tag[p][s] <= alloc_tag[p];
-          slot_is64[p][s] <= alloc_is64[p];
+        if (slot_load[p][s]) begin
           slot_half0[p][s] <= 1'b0;
           slot_half1[p][s] <= 1'b0;
           slot_link_down[p][s] <= 1'b0;
@@ -111,7 +152,7 @@ module amx_rejoin
           slot_half0[p][s] <= slot_half0[p][s] | set_half0[p][s];
           slot_half1[p][s] <= slot_half1[p][s] | set_half1[p][s];
           slot_link_down[p][s] <= slot_link_down[p][s] | set_link_down[p][s];
-          slot_combined[p][s] <= slot_combined[p][s] | set_combined[p][s];
+          slot_combined[p][s] <= slot_combined[p][s] | (mark_valid[p] && mark_slot[p] == SLOT_W'(s));
         end
       end
     end
