@@ -80,7 +80,6 @@ module amx_slice
   logic lookup_accepted;
   logic lookup_replayed;
   logic [7:0] outstanding;
-  logic send_pending;
   logic lookup_idle;
   logic lookup_link_up;
 
@@ -109,7 +108,6 @@ module amx_slice
     .lookup_accepted (lookup_accepted),
     .lookup_replayed (lookup_replayed),
     .outstanding     (outstanding),
-    .send_pending    (send_pending),
     .idle            (lookup_idle)
   );
 
@@ -186,7 +184,6 @@ module amx_slice
     .link_rst        (fab_link_rst),
     .lookup_accepted (lookup_accepted),
     .lookup_replayed (lookup_replayed),
-    .send_pending    (send_pending),
     .egress_count    (egress_count),
     .outstanding     (outstanding),
     .lookup_idle     (lookup_idle),

@@ -6,7 +6,6 @@ module amx_slice_status
   input  logic                                 link_rst,
   input  logic                                 lookup_accepted,
   input  logic                                 lookup_replayed,
-  input  logic                                 send_pending,
   input  logic [$clog2(EGRESS_DEPTH+1)-1:0]    egress_count,
   input  logic [7:0]                           outstanding,
   input  logic                                 lookup_idle,
@@ -26,7 +25,7 @@ module amx_slice_status
     link_rst_seen <= link_rst;
   end
 
-  // the fab end enters link reset, so what it still holds is never sent
+  // the fab end enters link reset, so no retire returns for any outstanding command
   assign link_dropping = link_rst & ~link_rst_seen;
 
   always_ff @(posedge clk) begin
@@ -42,7 +41,7 @@ module amx_slice_status
         replays <= replays + 1'b1;
       end
       if (link_dropping) begin
-        discarded <= discarded + 32'(egress_count) + 32'(send_pending);
+        discarded <= discarded + 32'(outstanding);
       end
     end
   end

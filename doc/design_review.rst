@@ -1,0 +1,153 @@
+Kirkland-AMX design review
+==========================
+
+The plan was reviewed before design work against the statement of work, by working concrete cases
+through it and recomputing its budgets. Rows 1 to 12 are the findings of that review and rows S1 to
+S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
+yet shown either way. Each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Port 1 sends W X then R X, and port 0 sends R X in the same cycle as the R X of port 1. The
+       combined read is granted from lane 0 while W X still waits in lane 1 for a credit, so port 1
+       reads old data. In the mirror case a later write of lane 1 passes the combined entry.
+     - high
+     - Only reads are combined. The higher lane stores a marker that holds back its younger entries
+       for that pseudo-channel until the combined entry is granted.
+     - bench: split_dup
+   * - 2
+     - W2 X merges into entry E and raises its generation in L2 only. The retire of W1 meets the old
+       generation in the next cycle and frees E, so a following R X is sent without RAW while W2 is
+       outstanding.
+     - high
+     - Valid and generation flops are written from the L1 decision at the edge that loads L2. When
+       L1 updates an entry in the cycle of its retire, the update wins and the retire is dropped.
+     - model: pipe, bench: hazards
+   * - 3
+     - W1 X, R1 X (RAW, mergeable), W2 X (merged into W1). R1 stays mergeable, W2 retires, and R2 X
+       merges into R1 and gets the data of W1.
+     - medium
+     - Every write clears the mergeable flag of a pending read of its address, whether it is merged
+       or inserted.
+     - model: pipe, bench: hazards
+   * - 4
+     - The second half of a 64-byte command is acknowledged one cycle after a 32-byte command, and
+       with both spare cycles used by repeaters it takes 14 cycles against the limit of 13.
+     - medium
+     - The port FIFO is bypassed when empty and the pipeline is rebuilt around the hub, giving 10
+       cycles for 32-byte and 11 for 64-byte commands.
+     - bench: latency
+   * - 5
+     - fab_rst_n falls alone with an egress FIFO empty at pointer state 20. The write pointer jumps
+       to 0, several bits at once, and the pc_clk side reads a torn code as 28 entries and sends
+       stale commands. Under pc_rst_n alone, acknowledged commands are lost without a count.
+     - high
+     - Each end of a link is reset by either reset, each through a separate synchronizer, and
+       sch_link_up rises only when both ends are released.
+     - model: link, bench: reset_fab, bench: reset_pc
+   * - 6
+     - pc_rst_n[3] is held for 2 us. The oldest unacknowledged command of each port soon goes to
+       slice 3, the rejoin slots fill behind it, and all ports stop after about 36 commands.
+     - medium
+     - While a link is down its slice acknowledges each command with link_down and sends nothing.
+       The other slices run on.
+     - bench: link_down
+   * - 7
+     - With CTRL.enable cleared, commands already in the port FIFOs are hashed under new masks. W(A)
+       went to pseudo-channel 2 and R(A) goes to 5, whose tables never saw W(A).
+     - medium
+     - A mask write is done only while CTRL.enable is 0 and STATUS.idle is 1, else it sets
+       reg_error.
+     - bench: regs
+   * - 8
+     - 276 merges into one entry are outstanding, 240 in the scheduler and the rest in the FIFOs and
+       registers of the slice. The 21st-oldest retire matches the current generation and frees the
+       entry while 255 newer writes are outstanding.
+     - medium
+     - Each slice counts commands sent and not retired and replays at L1 at 255. The bound no longer
+       rests on the scheduler.
+     - model: pipe, bench: hazards
+   * - 9
+     - Windows, rejoin tables, hash folds, launch and crossbar multiplexers and the rejoin decode
+       come to about 25,000 cells before control logic, and about 34,000 in all, against 16,000
+       planned for the top.
+     - high
+     - The planned top size is about 30,000 from the register count and is corrected from the first
+       synthesis. The locked ceiling of 32,000 cells lets the size check accept up to 48,000.
+     - run: synth-count-1
+   * - 10
+     - With the lanes in their columns, a request of lane 0 and its grant cross at least 496 um in
+       the allocation cycle (998 ps at SS with LVT), and duplicate detection after the FIFO read
+       takes 976 ps.
+     - high
+     - Hash, duplicate detection, windows, allocator, crossbar multiplexers and rejoin tables are
+       gathered in a hub at the middle of the strip, and each long wire has a separate stage.
+     - run: top-place-1
+   * - 11
+     - M7 is vertical in this PDK, so only M4 and M6 run east-west in the top strip. With the lanes
+       spread out, about 1,370 through wires need 1,460 to 1,640 horizontal tracks.
+     - medium
+     - With the hub, the busiest cut carries about 570 wires on about 1,440 tracks, and the mask
+       broadcast stays inside the hub.
+     - run: top-place-1
+   * - 12
+     - The farthest fab_clk sinks, in slice 7, see 337 ps of top tree and 294 ps of slice tree at SS
+       with LVT buffers, 632 ps against the limit of 600 ps.
+     - medium
+     - The trunk, the H-tree and both levels of tree use SLVT buffers (535 ps, estimate), with 300
+       ps for the top and 260 ps for the slice.
+     - none yet, measured after clock tree synthesis
+   * - S1
+     - Lane 1 holds an older W X for the pseudo-channel when ports 0 and 1 read X in the same cycle.
+       The combined read, granted from lane 0, overtakes the write of port 1.
+     - high
+     - Reads are combined only when the window of the higher lane holds no entry for that
+       pseudo-channel, markers and entries being granted included.
+     - bench: split_dup
+   * - S2
+     - pc_rst_n, asserted asynchronously to fab_clk, resets the fab_clk end of a link while the rest
+       of the slice keeps running. Its flops can go metastable or see the reset in different cycles.
+     - high
+     - Each reset synchronizer asserts and releases through two flops of the receiving clock.
+     - model: link, bench: reset_fab, bench: reset_pc
+   * - S3
+     - A port with its oldest command held by a slow slice keeps accepting. Its 33rd command reuses
+       the slot of an unacknowledged one, and acknowledges are lost or leave order.
+     - high
+     - Each column holds 32 slot credits, one per client command, returned when the head slot
+       retires.
+     - model: link, bench: slots
+   * - S4
+     - A merge or RAW command names an entry whose access the scheduler has already finished and
+       dropped, so it has no address to execute the merge at or no write to wait for.
+     - high
+     - Each link command carries its full address. The scheduler executes such a merge as a new
+       access and treats such a dependency as satisfied.
+     - model: pipe, bench: hazards
+   * - D1
+     - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
+       paths between them may fail hold.
+     - open
+     - The slice constraints put scan_clk on both clock ports in shift mode, so the flow times these
+       paths and repairs their hold.
+     - none yet, shift-mode hold after clock tree synthesis
+   * - D2
+     - The slice may not reach the planned 21,000 cells, since one egress entry is only about 110
+       cells.
+     - open
+     - EGRESS_DEPTH (16 to 26) is set at the first synthesis to bring the slice nearest 21,000
+       cells.
+     - run: synth-count-1
+   * - D3
+     - 32 rejoin slots per port may not hold full throughput under saturation.
+     - open
+     - None yet. The workload run measures the throughput with 32 slots.
+     - bench: workload, bench: slots
