@@ -1,0 +1,68 @@
+{
+  "top": "amx_slice",
+  "files": [
+    "rtl/amx_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "fab_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "amx_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/amx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/amx_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/amx_slice/config.mk",
+    "sdc": [
+      "constraints/amx_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,126 @@
+module amx_entry_state
+  import amx_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         link_rst,
+  input  logic                         test_se,
+  input  logic [BUCKET_W-1:0]          bucket,
+  output logic [3:0]                   live,
+  output logic [1:0][GEN_W-1:0]        write_generation,
+  output logic [3:0][GEN_W-1:0]        generation_next,
+  input  logic [3:0]                   update,
+  input  logic                         retire_valid,
+  input  logic [RETIRE_W-1:0]          retire_data,
+  output logic                         retire_pop,
+  output logic [7:0]                   outstanding,
+  output logic                         outstanding_full,
+  output logic                         busy
+);
+
+  // entries are numbered {table, way}: rd0, rd1, wr0, wr1
+  logic [3:0][BUCKETS-1:0] valid;
+  logic [3:0][BUCKETS-1:0][GEN_W-1:0] generations;
+
+  // retire register
+  logic retire_held;
+  logic retire_clk;
+  logic [RETIRE_W-1:0] retire_word;
+
+  assign retire_pop = retire_valid;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      retire_held <= 1'b0;
+    end else begin
+      retire_held <= retire_valid;
+    end
+  end
+
+  amx_clock_gate u_retire_gate (
+    .clk     (clk),
+    .enable  (retire_valid),
+    .test_se (test_se),
+    .gclk    (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    retire_word <= retire_data;
+  end
+
+  // retire match against the current generation
+  logic [1:0] retire_entry;
+  logic [BUCKET_W-1:0] retire_bucket;
+  logic [GEN_W-1:0] retire_generation;
+  logic retire_match;
+  logic [3:0][BUCKETS-1:0] retire_frees;
+
+  assign retire_entry = {retire_word[RTR_TABLE], retire_word[RTR_WAY]};
+  assign retire_bucket = retire_word[RTR_BUCKET_LSB +: BUCKET_W];
+  assign retire_generation = retire_word[RTR_GEN_LSB +: GEN_W];
+  assign retire_match = retire_held
+                        && valid[retire_entry][retire_bucket]
+                        && generations[retire_entry][retire_bucket] == retire_generation;
+
+  always_comb begin
+    retire_frees = '0;
+    retire_frees[retire_entry][retire_bucket] = retire_match;
+  end
+
+  // l1 bucket view, a retire freeing an entry in this cycle already counts
+  for (genvar e = 0; e < 4; e++) begin : g_view
+    assign live[e] = valid[e][bucket] && !retire_frees[e][bucket];
+    assign generation_next[e] = generations[e][bucket] + 1'b1;
+  end
+
+  assign write_generation[0] = generations[2][bucket];
+  assign write_generation[1] = generations[3][bucket];
+
+  // valid and generation flops
+  // an l1 update of the entry wins over its retire, which is then dropped. the generations
+  // are reset with the valid flops because a retire compares them as control state
+  logic [BUCKETS-1:0] bucket_select;
+
+  always_comb begin
+    bucket_select = '0;
+    bucket_select[bucket] = 1'b1;
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_table_way
+    for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
+      logic write;
+
+      assign write = update[e] && bucket_select[b];
+
+      always_ff @(posedge clk) begin
+        if (link_rst) begin
+          valid[e][b] <= 1'b0;
+          generations[e][b] <= '0;
+        end else if (write) begin
+          valid[e][b] <= 1'b1;
+          generations[e][b] <= generation_next[e];
+        end else if (retire_frees[e][b]) begin
+          valid[e][b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // outstanding counter, +1 per sent command and -1 per popped retire
+  logic send;
+
+  assign send = |update;
+  assign outstanding_full = outstanding == 8'(OUTSTANDING_MAX);
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      outstanding <= '0;
+    end else if (send && !retire_pop) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (!send && retire_pop) begin
+      outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  assign busy = retire_held || |valid;
+
+endmodule

@@ -1,0 +1,76 @@
+include = "signoff/amx_top.limits.toml"
+design = "designs/amx_top.json"
+
+[files]
+synth = "build/flow/amx_top/results/asap7/amx_top/base/1_2_yosys.v"
+odb = "build/flow/amx_top/results/asap7/amx_top/base/6_final.odb"
+gds = "build/flow/amx_top/results/asap7/amx_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "amx_slice"
+lef = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef"
+gds = "build/flow/amx_slice/results/asap7/amx_slice/base/6_final.gds"
+lib = { slow = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_slow.lib", typical = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_typical.lib", fast = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amx_top.sdc"]
+
+# the locked entries give the functional ports no budget in shift, where they run on scan_clk
+[[timing.port]]
+name = ["cl_*", "sch_*", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.answer"]
+reason = "request and answer levels of the four-phase register handshake, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.request_write", "u_cfg_bridge.request_addr", "u_cfg_bridge.request_wdata", "u_cfg_bridge.answer_rdata", "u_cfg_bridge.answer_error"]
+reason = "held words, loaded on the far side only once its synchronized flag has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "pc_rst_n"]
+to = ["u_slice*.fab_rst_n", "u_slice*.pc_rst_n"]
+reason = "raw resets into the slices, which take each into both of their clocks through their own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "raw resets, each taken into its clock by an amx_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["test_si_slc"]
+to = ["u_slice*.test_si"]
+modes = ["func"]
+reason = "scan inputs of the slices, which no scan flop takes while test_se is low"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test strap that selects scan_clk at every clock mux, held for a whole test"
+
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si_top", "test_so_top", "test_si_slc", "test_so_slc"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
