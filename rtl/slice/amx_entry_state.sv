@@ -85,23 +85,41 @@ module amx_entry_state
     bucket_select[bucket] = 1'b1;
   end
 
+  // every generation of one way takes the same data, so each bucket's register only needs its own clock gate
+  logic [3:0][GEN_W-1:0] generation_load;
+
   for (genvar e = 0; e < 4; e++) begin : g_table_way
+    assign generation_load[e] = link_rst ? '0 : generation_next[e];
+
     for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
       logic write;
+      logic generation_clk;
+      logic [GEN_W-1:0] generation;
 
       assign write = update[e] && bucket_select[b];
 
       always_ff @(posedge clk) begin
         if (link_rst) begin
           valid[e][b] <= 1'b0;
-          generations[e][b] <= '0;
         end else if (write) begin
           valid[e][b] <= 1'b1;
-          generations[e][b] <= generation_next[e];
         end else if (retire_frees[e][b]) begin
           valid[e][b] <= 1'b0;
         end
       end
+
+      amx_clock_gate u_generation_gate (
+        .clk     (clk),
+        .enable  (write | link_rst),
+        .test_se (test_se),
+        .gclk    (generation_clk)
+      );
+
+      always_ff @(posedge generation_clk) begin
+        generation <= generation_load[e];
+      end
+
+      assign generations[e][b] = generation;
     end
   end
 
