@@ -21,18 +21,31 @@ module amx_entry_state
   logic [3:0][BUCKETS-1:0] valid;
   logic [3:0][BUCKETS-1:0][GEN_W-1:0] generations;
 
+  // retire match, taken against the flops in the cycle of the pop
+  // Comparing the generation a cycle early keeps the 64:1 generation mux off the L1 decision.
+  // An L1 update of that entry at the same edge makes the generation stale, so it cancels the match.
+  logic [1:0] pop_entry;
+  logic [BUCKET_W-1:0] pop_bucket;
+  logic pop_match;
+
+  assign retire_pop = retire_valid;
+  assign pop_entry = {retire_data[RTR_TABLE], retire_data[RTR_WAY]};
+  assign pop_bucket = retire_data[RTR_BUCKET_LSB +: BUCKET_W];
+  assign pop_match = retire_valid
+                     && valid[pop_entry][pop_bucket]
+                     && generations[pop_entry][pop_bucket] == retire_data[RTR_GEN_LSB +: GEN_W]
+                     && !(update[pop_entry] && bucket == pop_bucket);
+
   // retire register
-  logic retire_held;
+  logic retire_match;
   logic retire_clk;
   logic [RETIRE_W-1:0] retire_word;
 
-  assign retire_pop = retire_valid;
-
   always_ff @(posedge clk) begin
     if (link_rst) begin
-      retire_held <= 1'b0;
+      retire_match <= 1'b0;
     end else begin
-      retire_held <= retire_valid;
+      retire_match <= pop_match;
     end
   end
 
@@ -47,19 +60,12 @@ module amx_entry_state
     retire_word <= retire_data;
   end
 
-  // retire match against the current generation
   logic [1:0] retire_entry;
   logic [BUCKET_W-1:0] retire_bucket;
-  logic [GEN_W-1:0] retire_generation;
-  logic retire_match;
   logic [3:0][BUCKETS-1:0] retire_frees;
 
   assign retire_entry = {retire_word[RTR_TABLE], retire_word[RTR_WAY]};
   assign retire_bucket = retire_word[RTR_BUCKET_LSB +: BUCKET_W];
-  assign retire_generation = retire_word[RTR_GEN_LSB +: GEN_W];
-  assign retire_match = retire_held
-                        && valid[retire_entry][retire_bucket]
-                        && generations[retire_entry][retire_bucket] == retire_generation;
 
   always_comb begin
     retire_frees = '0;
@@ -139,6 +145,6 @@ module amx_entry_state
     end
   end
 
-  assign busy = retire_held || |valid;
+  assign busy = retire_match || |valid;
 
 endmodule
