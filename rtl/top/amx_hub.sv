@@ -40,6 +40,7 @@ module amx_hub
 
   logic [MASKS-1:0][ADDR_W-1:0]                             masks;
 
+  logic [NUM_PORTS-1:0]                                     transport_valid;
   logic [NUM_PORTS-1:0]                                     lane_valid;
   logic [NUM_PORTS-1:0]                                     lane_half;
   logic [NUM_PORTS-1:0]                                     lane_write;
@@ -73,7 +74,7 @@ module amx_hub
   logic                                                     rejoin_idle;
   logic                                                     hub_idle;
 
-  // transport register and hash, one lane per port
+  // transport register and hash stage, one lane per port
   for (genvar l = 0; l < NUM_PORTS; l++) begin : g_lane
     logic              transport_clk;
     logic              valid;
@@ -106,28 +107,75 @@ module amx_hub
       end
     end
 
+    // hash stage
+    // The fold and the duplicate decision did not fit one cycle behind the strip's long wire,
+    // so the fold is registered here and the decision and window write follow at the next edge.
+    logic [ADDR_W-1:0]   address;
+    logic [PC_W-1:0]     pc;
+    logic [BUCKET_W-1:0] bucket;
+    logic                hashed_valid;
+    logic                hashed_half;
+    logic                hashed_clk;
+    logic                hashed_write;
+    logic                hashed_is64;
+    logic [TAG_W-1:0]    hashed_tag;
+    logic [ADDR_W-1:0]   hashed_addr;
+    logic [PC_W-1:0]     hashed_pc;
+    logic [BUCKET_W-1:0] hashed_bucket;
+
+    assign address = cmd[CMD_SIZE64] ? {cmd[ADDR_W-1:1], half} : cmd[ADDR_W-1:0];
+
+    amx_hash u_hash (
+      .addr   (address),
+      .masks  (masks),
+      .pc     (pc),
+      .bucket (bucket)
+    );
+
     always_ff @(posedge clk) begin
-      if (split) begin
+      if (rst) begin
+        hashed_valid <= 1'b0;
+      end else begin
+        hashed_valid <= valid;
+      end
+    end
+
+    amx_clock_gate u_hashed_gate (
+      .clk     (clk),
+      .enable  (valid),
+      .test_se (test_se),
+      .gclk    (hashed_clk)
+    );
+
+    always_ff @(posedge hashed_clk) begin
+      hashed_half <= half;
+      hashed_write <= cmd[CMD_WRITE];
+      hashed_is64 <= cmd[CMD_SIZE64];
+      hashed_tag <= cmd[CMD_TAG_LSB +: TAG_W];
+      hashed_addr <= address;
+      hashed_pc <= pc;
+      hashed_bucket <= bucket;
+    end
+
+    // both halves share the slot taken by the first
+    always_ff @(posedge clk) begin
+      if (hashed_valid && hashed_is64 && !hashed_half) begin
         held_slot <= alloc_slot[l];
       end
     end
 
-    assign lane_valid[l] = valid;
-    assign lane_half[l] = half;
-    assign lane_write[l] = cmd[CMD_WRITE];
-    assign lane_addr[l] = cmd[CMD_SIZE64] ? {cmd[ADDR_W-1:1], half} : cmd[ADDR_W-1:0];
-    assign lane_slot[l] = half ? held_slot : alloc_slot[l];
+    assign transport_valid[l] = valid;
+    assign lane_valid[l] = hashed_valid;
+    assign lane_half[l] = hashed_half;
+    assign lane_write[l] = hashed_write;
+    assign lane_addr[l] = hashed_addr;
+    assign lane_pc[l] = hashed_pc;
+    assign lane_bucket[l] = hashed_bucket;
+    assign lane_slot[l] = hashed_half ? held_slot : alloc_slot[l];
 
-    assign alloc_valid[l] = valid & ~half;
-    assign alloc_tag[l] = cmd[CMD_TAG_LSB +: TAG_W];
-    assign alloc_is64[l] = cmd[CMD_SIZE64];
-
-    amx_hash u_hash (
-      .addr   (lane_addr[l]),
-      .masks  (masks),
-      .pc     (lane_pc[l]),
-      .bucket (lane_bucket[l])
-    );
+    assign alloc_valid[l] = hashed_valid & ~hashed_half;
+    assign alloc_tag[l] = hashed_tag;
+    assign alloc_is64[l] = hashed_is64;
   end
 
   // duplicate reads
@@ -245,7 +293,7 @@ module amx_hub
     .idle          (rejoin_idle)
   );
 
-  assign hub_idle = (&col_idle) & ~|lane_valid & (&window_empty) & rejoin_idle;
+  assign hub_idle = (&col_idle) & ~|transport_valid & ~|lane_valid & (&window_empty) & rejoin_idle;
 
   amx_regfile u_regfile (
     .clk         (clk),
