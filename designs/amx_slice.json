@@ -34,16 +34,19 @@
     "top": "amx_tb",
     "files": [
       "rtl/top/*.sv",
+      "tb/amx_bench_pkg.sv",
+      "tb/amx_scheduler.sv",
+      "tb/amx_ref_model.sv",
       "tb/amx_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "seconds": 40,
     "plusargs": [
       "+test=workload"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/amx_ref_model.sv",

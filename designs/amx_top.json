@@ -84,12 +84,14 @@
   "bench": {
     "top": "amx_tb",
     "files": [
+      "tb/amx_bench_pkg.sv",
+      "tb/amx_scheduler.sv",
+      "tb/amx_ref_model.sv",
       "tb/amx_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -102,7 +104,8 @@
       "+test=reset_cfg",
       "+test=link_down",
       "+test=regs"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/amx_ref_model.sv",
