@@ -42,8 +42,9 @@ yet shown either way. Each fix is in the specification.
      - The second half of a 64-byte command is acknowledged one cycle after a 32-byte command, and
        with both spare cycles used by repeaters it takes 14 cycles against the limit of 13.
      - medium
-     - The port FIFO is bypassed when empty and the pipeline is rebuilt around the hub, giving 10
-       cycles for 32-byte and 11 for 64-byte commands.
+     - The port FIFO is bypassed when empty and the pipeline is rebuilt around the hub. With the hash
+       register that the first top placement called for, 32-byte commands take 11 cycles and 64-byte
+       commands 12.
      - bench: latency
    * - 5
      - fab_rst_n falls alone with an egress FIFO empty at pointer state 20. The write pointer jumps

@@ -179,8 +179,8 @@ Acknowledge
 Each accepted command gets one acknowledge, one cycle of cl_ack_valid with the command tag on
 cl_ack_tag and its status on cl_ack_status. Acknowledges of one port come in acceptance order, at
 most one per cycle, and cannot be held back by the client. A 64-byte command gets one acknowledge
-after both halves are done. Without contention a 32-byte command is acknowledged 10 cycles after
-acceptance and a 64-byte command 11 cycles after, and the limit is 13 (the specification, section
+after both halves are done. Without contention a 32-byte command is acknowledged 11 cycles after
+acceptance and a 64-byte command 12 cycles after, and the limit is 13 (the specification, section
 Pipeline).
 
 .. list-table::
@@ -422,7 +422,7 @@ Where requests meet
 -------------------
 
 Where two requests meet on one address, entry or resource, the outcome below holds. Same cycle at
-the hub means that both commands reach E2 together, which for uncontended ports means accepted in
+the hub means that both commands reach E3 together, which for uncontended ports means accepted in
 the same cycle.
 
 .. list-table::

@@ -68,40 +68,45 @@ All stages below are on fab_clk. An edge is counted from acceptance.
      - Hub transport register, loaded straight from the input register when the port FIFO is empty
      - column to hub
    * - E2
-     - Hash, 64-byte split, duplicate detection, rejoin slot allocation, window write
+     - Hash register: the 64-byte split and the XOR fold of each lane
      - hub
    * - E3
-     - Allocation, granted entry moved to the launch register of its lane
+     - Duplicate detection, rejoin slot allocation, window write
      - hub
    * - E4
+     - Allocation, granted entry moved to the launch register of its lane
+     - hub
+   * - E5
      - Crossbar multiplexer into the slice pin register
      - hub to slice
-   * - E5
+   * - E6
      - L0, the bucket address is applied and the four table SRAMs and the L1 command register sample
      - slice
-   * - E6
+   * - E7
      - L1, compare and decide, valid and generation flops and the outstanding counter updated, L2
        loaded
      - slice
-   * - E7
+   * - E8
      - L2 writes the SRAM words, the egress FIFO entry and the acknowledge register, and L3 takes
        the words of L2
      - slice
-   * - E8
+   * - E9
      - Rejoin slot update from the slice acknowledges
      - hub
-   * - E9
-     - cl_ack_valid, cl_ack_tag and cl_ack_status registered, sampled by the client at E10
+   * - E10
+     - cl_ack_valid, cl_ack_tag and cl_ack_status registered, sampled by the client at E11
      - hub
 
-When the port FIFO holds older commands, a command is written at E1, read at E2, and reaches the hub
+When the port FIFO holds older commands, a command is written at E1, read at E2, and reaches the hub transport register
 at E3, two cycles later than on the bypass.
 
-Without contention the FIFO is empty, and a 32-byte command is acknowledged 10 cycles after
-acceptance. The second half of a 64-byte command follows one cycle behind, which makes 11 cycles for
-a 64-byte command. The statement of work allows 13, which leaves two cycles for a repeater stage if
-the routed top needs one. Each stage was estimated at SS within the 1.0 ns period with LVT cells and
-local wires. The longest top wires, about 290 um (estimate), each take a full stage.
+Without contention the FIFO is empty, and a 32-byte command is acknowledged 11 cycles after
+acceptance. The second half of a 64-byte command follows one cycle behind, which makes 12 cycles for
+a 64-byte command, against the limit of 13 in the statement of work. The plan had the fold, the
+duplicate decision and the window write in one stage (10 and 11 cycles). The first placement of the
+top missed fab_clk by 530 ps on exactly that path (run: top-place-1), so the fold got a register of
+its own and one of the two spare cycles went to it. The longest top wires, about 290 um (estimate),
+each take a full stage.
 
 Throughput
 ~~~~~~~~~~
@@ -139,7 +144,7 @@ one rejoin slot.
 Duplicate reads
 ~~~~~~~~~~~~~~~
 
-Reads of one address that reach E2 in two lanes in the same cycle are combined. Let i be the lowest
+Reads of one address that reach E3 in two lanes in the same cycle are combined. Let i be the lowest
 such lane and j the second lowest. They are combined only when the window of lane j holds no entry
 (markers and entries being granted included) for that pseudo-channel. Lane i then stores the entry
 with the dup fields set to the port, slot and half of lane j, and lane j stores a marker. A marker
@@ -164,11 +169,11 @@ grant is taken. A window credit returns when an entry leaves (granted, or a mark
 Rejoin
 ~~~~~~
 
-Each port has 32 rejoin slots, allocated in acceptance order at E2. A slot collects the completion
+Each port has 32 rejoin slots, allocated in acceptance order at E3. A slot collects the completion
 of each half from the slice acknowledges, by the main route or the dup route of a combined entry. Up
 to 16 half-completions arrive per cycle. The head slot retires when all its halves are done, and
 drives cl_ack_valid, cl_ack_tag and cl_ack_status for one cycle. The hub marks both slots of a
-combined entry at E2, and both acknowledges report combined.
+combined entry at E3, and both acknowledges report combined.
 
 At the goal of 6.4 commands per cycle, each port averages 0.8 commands per cycle. By Little's law,
 32 slots hold that rate up to an average acceptance-to-acknowledge time of 40 cycles, four times the
@@ -264,7 +269,7 @@ into L0) and write. When nothing older waits, the pin register drives L0 directl
 advances head and sends one slc_credit pulse to the hub. An L1 replay sets issue back to head, and
 the command loaded into L1 at that edge is dropped. Both commands are then issued again in order.
 
-The credit loop, from a grant at E3 to the hub counter update after the L1 accept, takes five to six
+The credit loop, from a grant at E4 to the hub counter update after the L1 accept, takes five to six
 cycles. Eight credits therefore keep one command per cycle flowing into a slice, with two or three
 to cover replays.
 
@@ -280,9 +285,8 @@ middle of a reflected Gray sequence, which keeps one bit change at the wrap.
 
 Any depth above about eight entries covers the pointer round trip between the two clocks (about
 three fab_clk and three pc_clk cycles, estimate). The egress depth is therefore chosen for size, not
-for throughput. At about 110 cells per entry (estimate), 24 entries take about 2,640 cells, and the
-accepted range of 16 to 26 moves the slice by about -880 to +220 cells. EGRESS_DEPTH is set at the
-first synthesis to bring the slice nearest 21,000 cells (run: synth-count-1).
+for throughput. Synthesis of the slice gave 22,545 cells at a depth of 24 and 20,606 at 16, about 242
+cells an entry, so EGRESS_DEPTH is 18, which gives the count nearest 21,000 (run: synth-count-1).
 
 Scheduler link
 --------------
