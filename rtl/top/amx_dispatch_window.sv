@@ -141,29 +141,22 @@ module amx_dispatch_window
   end
 
   // launch register
-  logic                  launch_clk;
-  logic [SLC_CMD_W-1:0]  launch_cmd_next;
-  logic [NUM_SLICES-1:0] launch_pc_next;
+  // Only the taken entry's index is registered. Its payload is read from the window in the
+  // next cycle, which keeps the 62-bit launch mux off the allocation path; an entry written
+  // at that edge is a new command and is sampled only after it.
+  logic [WINDOW_DEPTH-1:0] launch_entry;
 
-  always_comb begin
-    launch_cmd_next = '0;
-    launch_pc_next = '0;
-    for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      launch_cmd_next = launch_cmd_next | ({SLC_CMD_W{take[e]}} & payload[e]);
-      launch_pc_next = launch_pc_next | ({NUM_SLICES{take[e]}} & entry_pc[e]);
-    end
+  always_ff @(posedge clk) begin
+    launch_entry <= take;
   end
 
-  amx_clock_gate u_launch_gate (
-    .clk     (clk),
-    .enable  (|take),
-    .test_se (test_se),
-    .gclk    (launch_clk)
-  );
-
-  always_ff @(posedge launch_clk) begin
-    launch_cmd <= launch_cmd_next;
-    launch_pc <= launch_pc_next;
+  always_comb begin
+    launch_cmd = '0;
+    launch_pc = '0;
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      launch_cmd = launch_cmd | ({SLC_CMD_W{launch_entry[e]}} & payload[e]);
+      launch_pc = launch_pc | ({NUM_SLICES{launch_entry[e]}} & entry_pc[e]);
+    end
   end
 
   always_ff @(posedge clk) begin
