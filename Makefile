@@ -21,13 +21,14 @@ model:
 include flow/flow.mk
 
 # constraints and taps before routing
-early-slice: place-slice
-	$(SIGNOFF) run signoff/amx_slice.toml --early $(SLICE_PLACED_ODB) --out $(BUILD)/signoff/early-slice
+early-slice: flow-ci
+	$(SIGNOFF) run signoff/amx_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(BUILD)/signoff/early-slice
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early-top
+	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-top
 
-ci: mutants flow-ci fp-check fp-check-bad early-slice early-top
+# the test command: bench with mutants, the slice placed and checked, and both levels' constraints
+ci: mutants flow-ci early-slice early-top
 
 signoff:
 	$(SIGNOFF) run signoff/amx_slice.toml

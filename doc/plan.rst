@@ -285,8 +285,9 @@ middle of a reflected Gray sequence, which keeps one bit change at the wrap.
 
 Any depth above about eight entries covers the pointer round trip between the two clocks (about
 three fab_clk and three pc_clk cycles, estimate). The egress depth is therefore chosen for size, not
-for throughput. Synthesis of the slice gave 22,545 cells at a depth of 24 and 20,606 at 16, about 242
-cells an entry, so EGRESS_DEPTH is 18, which gives the count nearest 21,000 (run: synth-count-1).
+for throughput. Synthesis of the slice gave 20,606 cells at a depth of 16, 20,926 at 17, 21,206 at 18
+and 22,545 at 24, about 242 cells an entry, so EGRESS_DEPTH is 17, the depth whose count lies nearest
+21,000 (run: synth-count-1).
 
 Scheduler link
 --------------

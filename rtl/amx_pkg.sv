@@ -15,7 +15,7 @@ package amx_pkg;
   localparam int SLOTS = 32;
   localparam int SLOT_W = 5;
   localparam int PORT_FIFO_DEPTH = 32;
-  localparam int EGRESS_DEPTH = 18;
+  localparam int EGRESS_DEPTH = 17;
   localparam int EGRESS_W = 72;
   localparam int RETIRE_DEPTH = 8;
   localparam int RETIRE_W = 16;

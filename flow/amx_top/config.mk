@@ -1,0 +1,41 @@
+export DESIGN_NAME = amx_top
+export DESIGN_NICKNAME = amx_top
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= rtl/amx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE ?= constraints/amx_top.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export SYNTH_BLACKBOXES = amx_slice
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+# The slice's SRAM is listed too, so that its wrapper elaborates inside the black box.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# the slice as placed, read after synthesis
+export SLICE_LEF ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef
+export SLICE_LIB ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lib
+
+# floorplan
+export SLICE_CHANNEL = 10.8
+export SOUTH_STRIP = 8.1
+export NORTH_STRIP = 42.12
+export MACRO_PIN_CLEARANCE = 5.4
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_PIN_LAYER = M9
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = 8
+export ASYNC_INPUTS = fab_rst_n cfg_rst_n pc_rst_n[*]

@@ -1,0 +1,73 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+SLICE_CORES ?= 8
+TOP_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_STAGES = python3 flow/run_stages.py
+SLICE_FLOW = $(FLOW_STAGES) amx_slice
+TOP_FLOW = $(FLOW_STAGES) amx_top
+
+SLICE_RUN = build/flow/amx_slice
+SLICE_RESULTS = $(SLICE_RUN)/results/asap7/amx_slice/base
+SLICE_LOGS = $(SLICE_RUN)/logs/asap7/amx_slice/base
+SLICE_REPORTS = $(SLICE_RUN)/reports/asap7/amx_slice/base
+TOP_RESULTS = build/flow/amx_top/results/asap7/amx_top/base
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+SLICE_IMAGE_LEFS = $(addprefix --lef $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+TOP_IMAGE_LEFS = $(SLICE_IMAGE_LEFS) --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(SLICE_RESULTS)/amx_slice.lef
+
+FP_CHECK = openroad -python -exit flow/check_floorplan.py --settings flow/amx_slice/config.mk
+FP_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
+
+.PHONY: synth-slice place-slice synth-top place-top fp-check fp-check-reject flow-ci
+
+synth-slice:
+	$(SLICE_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
+
+place-slice:
+	$(SLICE_FLOW) abstract "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
+	$(PYTHON_EXE) flow/layout_image.py $(SLICE_RESULTS)/3_place.def build/flow/amx_slice.png $(SLICE_IMAGE_LEFS)
+
+synth-top:
+	$(TOP_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+
+place-top: place-slice
+	$(TOP_FLOW) detail_place "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/3_place.def build/flow/amx_top.png $(TOP_IMAGE_LEFS)
+
+fp-check: place-slice
+	$(FP_CHECK) --db $(FP_CHECK_DB)
+
+# The case asks for signal routing up to M6, which the slice must not use. The
+# check must fail on exactly that rule, not merely fail to run.
+fp-check-reject:
+	test -f $(FP_CHECK_DB)
+	$(FP_CHECK) --db $(FP_CHECK_DB) --settings tests/cases/fp_check_signal_m6.mk > build/flow/fp_check_reject.txt; test $$? -eq 1
+	grep "^FAIL  signal layer setting" build/flow/fp_check_reject.txt
+
+# CI places the slice on eight threads and then reads the tools' own messages.
+# A missing log or report fails like a bad one. The chains are not stitched at
+# global placement, so the flops' scan inputs may stay unconstrained there, and
+# so may the reset synchronizers' first stages, which the SDC bounds only by
+# set_max_delay from the raw reset inputs.
+flow-ci:
+	$(SLICE_FLOW) detail_place "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=8
+	for file in $(addprefix $(SLICE_LOGS)/,floorplan.log pdn.log scan_swap.log global_place.log) \
+	  $(SLICE_REPORTS)/3_gpl_check.rpt; do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	grep -q "FLW-0045" $(SLICE_LOGS)/floorplan.log
+	! grep -E "FLW-004[0-4]" $(SLICE_LOGS)/floorplan.log
+	grep -q "FLW-0012" $(SLICE_LOGS)/pdn.log
+	grep -q "FLW-0012" $(SLICE_LOGS)/scan_swap.log
+	grep -q "PSM-0040.*VDD" $(SLICE_LOGS)/pdn.log
+	grep -q "PSM-0040.*VSS" $(SLICE_LOGS)/pdn.log
+	! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(SLICE_LOGS)/global_place.log
+	test -s $(SLICE_REPORTS)/3_gpl_bounded.rpt
+	awk 'FNR == NR { bounded[$$1] = 1; next } /unconstrained endpoints/ { listed = 1; next } \
+	  listed && /^  / { if ($$1 !~ /\/SI$$/ && !($$1 in bounded)) { print; found++ } next } \
+	  { listed = 0 } END { exit found > 0 }' $(SLICE_REPORTS)/3_gpl_bounded.rpt $(SLICE_REPORTS)/3_gpl_check.rpt
+	$(FP_CHECK) --db $(SLICE_RESULTS)/3_place.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fp-check-reject FP_CHECK_DB=$(SLICE_RESULTS)/3_place.odb
