@@ -8,11 +8,11 @@ BUILD ?= build
 
 # bench on the RTL, with the lock and design checks
 bench:
-	$(SIGNOFF) run signoff/amx_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/amx_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
 
-# the bench again under mutants drawn from the RTL
+# the bench with coverage and under mutants drawn from the RTL
 mutants:
-	$(SIGNOFF) run signoff/amx_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/amx_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
 
 # protocol models, outside CI
 model:
@@ -22,10 +22,12 @@ include flow/flow.mk
 
 # constraints and taps before routing
 early-slice: flow-ci
-	$(SIGNOFF) run signoff/amx_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(BUILD)/signoff/early-slice
+	$(SIGNOFF) run signoff/amx_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(BUILD)/signoff/early-slice
 
-early-top: synth-top
-	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early-top
+# the top's netlist as openroad reads it, with the slice's parameters stripped at the floorplan
+early-top: place-slice
+	$(TOP_FLOW) floorplan "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys_linked.v -j 4 --out $(BUILD)/signoff/early-top
 
 # the test command: bench with mutants, the slice placed and checked, and both levels' constraints
 ci: mutants flow-ci early-slice early-top

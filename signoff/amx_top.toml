@@ -2,7 +2,7 @@ include = "signoff/amx_top.limits.toml"
 design = "designs/amx_top.json"
 
 [files]
-synth = "build/flow/amx_top/results/asap7/amx_top/base/1_2_yosys.v"
+synth = "build/flow/amx_top/results/asap7/amx_top/base/1_2_yosys_linked.v"
 odb = "build/flow/amx_top/results/asap7/amx_top/base/6_final.odb"
 gds = "build/flow/amx_top/results/asap7/amx_top/base/6_final.gds"
 
@@ -18,7 +18,6 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "amx_slice"
 lef = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef"
 gds = "build/flow/amx_slice/results/asap7/amx_slice/base/6_final.gds"
-lib = { slow = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_slow.lib", typical = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_typical.lib", fast = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -28,7 +28,7 @@ export SLICE_LIB ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.
 # floorplan
 export SLICE_CHANNEL = 10.8
 export SOUTH_STRIP = 8.1
-export NORTH_STRIP = 42.12
+export NORTH_STRIP = 59.4
 export MACRO_PIN_CLEARANCE = 5.4
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
