@@ -60,7 +60,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -103,7 +103,8 @@
       "+test=reset_pc",
       "+test=reset_cfg",
       "+test=link_down",
-      "+test=regs"
+      "+test=regs",
+      "+test=scan_clock"
     ],
     "timescale": "1ns/1ps"
   },

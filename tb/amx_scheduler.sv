@@ -89,6 +89,7 @@ package amx_scheduler_pkg;
     int retire_delay;
     int retire_jitter;
     bit hold_credits;
+    int credit_allowance;
     bit hold_retires;
     bit hold_reads;
     bit shuffle;
@@ -103,6 +104,7 @@ package amx_scheduler_pkg;
       retire_delay = 3;
       retire_jitter = 0;
       hold_credits = 0;
+      credit_allowance = 0;
       hold_retires = 0;
       hold_reads = 0;
       shuffle = 0;
@@ -294,6 +296,7 @@ package amx_scheduler_pkg;
       return offered;
     endfunction
 
+    // retires that name one entry must leave in command order
     function void retire_done();
       amx_link_command c;
       c = offered;
@@ -306,16 +309,28 @@ package amx_scheduler_pkg;
           outstanding.delete(i);
           break;
         end
-      void'(entry_queue[c.entry].pop_front());
+      if (entry_queue[c.entry].size() == 0 || entry_queue[c.entry][0] != c)
+        fail(c, $sformatf("retired ahead of command %0d, an older command on the same entry",
+                          entry_queue[c.entry].size() == 0 ? -1 : entry_queue[c.entry][0].index));
+      foreach (entry_queue[c.entry][i])
+        if (entry_queue[c.entry][i] == c) begin
+          entry_queue[c.entry].delete(i);
+          break;
+        end
       if (c.write)
         pending_writes[c.addr]--;
     endfunction
 
+    // while credits are held, credit_allowance lets that many through one at a time
     function bit credit_pulse(longint cycle);
-      if (!up || hold_credits || credit_due.size() == 0)
+      if (!up || credit_due.size() == 0)
         return 0;
       if (credit_due[0] > cycle)
         return 0;
+      if (hold_credits && credit_allowance <= 0)
+        return 0;
+      if (hold_credits)
+        credit_allowance--;
       void'(credit_due.pop_front());
       credits++;
       return 1;
@@ -332,6 +347,12 @@ package amx_scheduler_pkg;
           left--;
         end
       end
+    endfunction
+
+    function void release_address(logic [35:0] addr);
+      foreach (outstanding[i])
+        if (outstanding[i].addr == addr)
+          outstanding[i].released = 1;
     endfunction
 
     function bit quiet();

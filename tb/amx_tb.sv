@@ -44,6 +44,14 @@ module amx_tb;
 
   amx_top dut (.*);
 
+  // the clocks the design runs on: scan_clk everywhere while test_mode is 1
+  logic fab_tick;
+  logic cfg_tick;
+  logic [7:0] pc_tick;
+
+  assign fab_tick = test_mode ? scan_clk : fab_clk;
+  assign cfg_tick = test_mode ? scan_clk : cfg_clk;
+
   typedef struct packed {
     logic [45:0] cmd;
     logic [31:0] not_before;
@@ -93,16 +101,36 @@ module amx_tb;
     forever #5.0 cfg_clk = ~cfg_clk;
   end
 
+  // test_mode only changes while the resets are asserted, so it is set here at time 0
   initial begin
     scan_clk = 1'b0;
     test_mode = 1'b0;
     test_se = 1'b0;
     test_si_top = '0;
     test_si_slc = '0;
+    if ($test$plusargs("test=scan_clock")) begin
+      test_mode = 1'b1;
+      forever #5.0 scan_clk = ~scan_clk;
+    end
   end
 
-  always @(posedge fab_clk)
+  // link-up order
+  // The fab end of a link leaves reset at the second fab clock edge with both of its raw resets high.
+  // Its release then passes a synchronizer of two pc clock flops before the sch_link_up flop can take
+  // it, so sch_link_up may first be high after the third pc clock edge that follows.
+  int fab_edges_released[NUM_SLICES];
+  realtime fab_end_release[NUM_SLICES];
+
+  always @(posedge fab_tick) begin
     fab_cycle++;
+    for (int i = 0; i < NUM_SLICES; i++)
+      if (!fab_rst_n || !pc_rst_n[i])
+        fab_edges_released[i] = 0;
+      else if (fab_edges_released[i] < 2) begin
+        fab_edges_released[i]++;
+        fab_end_release[i] = $realtime;
+      end
+  end
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_port
     assign cl_cmd[CMD_W * i +: CMD_W] = drive_cmd[i];
@@ -111,6 +139,7 @@ module amx_tb;
   // scheduler side of each link
   for (genvar i = 0; i < NUM_SLICES; i++) begin : g_link
     logic clock;
+    logic tick;
     logic credit;
     logic rtr_valid;
     logic [15:0] rtr_data;
@@ -118,6 +147,9 @@ module amx_tb;
     longint edge_index;
     amx_link_command command;
     amx_link_command retire;
+    realtime rise_time;
+    int pc_edges_after;
+    bit was_up;
 
     // each pc_clk gets its own phase
     initial begin
@@ -126,20 +158,35 @@ module amx_tb;
       rtr_valid = 1'b0;
       rtr_data = '0;
       reset_cycles = 0;
+      rise_time = 0.0;
+      pc_edges_after = 0;
+      was_up = 0;
       #(0.11 + 0.137 * i);
       forever #0.625 clock = ~clock;
     end
 
     assign pc_clk[i] = clock;
+    assign tick = test_mode ? scan_clk : clock;
+    assign pc_tick[i] = tick;
     assign sch_credit[i] = credit;
     assign sch_rtr_valid[i] = rtr_valid;
     assign sch_rtr_data[RETIRE_W * i +: RETIRE_W] = rtr_data;
 
-    always @(posedge clock)
+    always @(posedge tick) begin
       pc_cycle[i]++;
+      rise_time = $realtime;
+    end
 
-    always @(negedge clock) begin
+    always @(negedge tick) begin
       edge_index = pc_cycle[i] + 1;
+      if (fab_edges_released[i] < 2)
+        pc_edges_after = 0;
+      else if (pc_edges_after < 3 && rise_time > fab_end_release[i])
+        pc_edges_after++;
+      if (judging && sch_link_up[i] === 1'b1 && !was_up && pc_edges_after < 3)
+        bench_fail($sformatf("link %0d: sch_link_up rose %0d pc clock edges after the fab end left reset, at least 3 expected",
+                             i, pc_edges_after));
+      was_up = sch_link_up[i] === 1'b1;
       reset_cycles = (!pc_rst_n[i] || !fab_rst_n) ? reset_cycles + 1 : 0;
       if (judging && $isunknown({sch_link_up[i], sch_cmd_valid[i], sch_rtr_ready[i]}))
         bench_fail($sformatf("link %0d: unknown value on sch_link_up, sch_cmd_valid or sch_rtr_ready", i));
@@ -188,7 +235,7 @@ module amx_tb;
   // clients and acknowledges
   // drive and sample on the falling edge: every output is a flop on the rising edge, so the value seen here is the
   // one that edge samples, and no input races the clock muxes inside the design
-  always @(negedge fab_clk) begin
+  always @(negedge fab_tick) begin
     longint edge_index;
     edge_index = fab_cycle + 1;
     fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
@@ -236,12 +283,38 @@ module amx_tb;
   end
 
   // register port monitor
-  always @(negedge cfg_clk) begin
+  always @(negedge cfg_tick) begin
     cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
     if (judging && $isunknown({reg_ack, reg_error}))
       bench_fail("unknown value on reg_ack or reg_error");
     if (judging && cfg_reset_cycles >= 5 && reg_ack)
       bench_fail("reg_ack high during cfg reset");
+  end
+
+  // on scan_clk every output is a flop of the rising edge, so none may move across a falling edge
+  function automatic logic [74:0] link_outputs(int i);
+    return {sch_cmd_valid[i], sch_rtr_ready[i], sch_link_up[i], sch_cmd_data[EGRESS_W * i +: EGRESS_W]};
+  endfunction
+
+  always begin
+    logic [NUM_PORTS * 13 - 1:0] client_before;
+    logic [74:0] link_before[NUM_SLICES];
+    logic [33:0] register_before;
+    @(posedge scan_clk);
+    #2.5;
+    client_before = {cl_ready, cl_ack_valid, cl_ack_tag, cl_ack_status};
+    for (int i = 0; i < NUM_SLICES; i++)
+      link_before[i] = link_outputs(i);
+    register_before = {reg_ack, reg_error, reg_rdata};
+    @(negedge scan_clk);
+    #2.5;
+    if (judging && client_before !== {cl_ready, cl_ack_valid, cl_ack_tag, cl_ack_status})
+      bench_fail("client port outputs changed across a falling scan_clk edge");
+    for (int i = 0; i < NUM_SLICES; i++)
+      if (judging && link_before[i] !== link_outputs(i))
+        bench_fail($sformatf("link %0d outputs changed across a falling scan_clk edge", i));
+    if (judging && register_before !== {reg_ack, reg_error, reg_rdata})
+      bench_fail("register port outputs changed across a falling scan_clk edge");
   end
 
   // run time limit
@@ -315,19 +388,19 @@ module amx_tb;
   endfunction
 
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge fab_clk);
+    repeat (count) @(negedge fab_tick);
   endtask
 
   task automatic wait_until(longint cycle);
     while (fab_cycle + 1 < cycle)
-      @(negedge fab_clk);
+      @(negedge fab_tick);
   endtask
 
   task automatic wait_acked(int limit, string what);
     int waited;
     waited = 0;
     while (!(stimulus_empty() && model.all_acked())) begin
-      @(negedge fab_clk);
+      @(negedge fab_tick);
       waited++;
       if (waited > limit) begin
         bench_fail($sformatf("%s: commands not acknowledged within %0d cycles%s", what, limit, oldest_unacked()));
@@ -342,7 +415,7 @@ module amx_tb;
     wait_acked(limit, what);
     waited = 0;
     while (!(model.all_resolved() && links_quiet())) begin
-      @(negedge fab_clk);
+      @(negedge fab_tick);
       waited++;
       if (waited > limit) begin
         bench_fail($sformatf("%s: link commands or retires still pending after %0d cycles", what, limit));
@@ -374,7 +447,7 @@ module amx_tb;
     bit open;
     open = 1;
     while (open) begin
-      @(negedge fab_clk);
+      @(negedge fab_tick);
       open = 0;
       for (int i = 0; i < NUM_SLICES; i++)
         if (pc_cycle[i] < window_start[i] + window_length)
@@ -394,7 +467,7 @@ module amx_tb;
     int waited;
     waited = 0;
     while (sch_link_up !== 8'hff || cl_ready !== 8'hff) begin
-      @(negedge fab_clk);
+      @(negedge fab_tick);
       waited++;
       if (waited > limit) begin
         bench_fail($sformatf("%s: sch_link_up %02h, cl_ready %02h after %0d cycles", what, sch_link_up, cl_ready, limit));
@@ -455,14 +528,14 @@ module amx_tb;
     done = 0;
     rdata = '0;
     error = 0;
-    @(negedge cfg_clk);
+    @(negedge cfg_tick);
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
     waited = 0;
     while (reg_ack !== 1'b1) begin
-      @(negedge cfg_clk);
+      @(negedge cfg_tick);
       if (!cfg_rst_n) begin
         reg_req = 1'b0;
         return;
@@ -479,7 +552,7 @@ module amx_tb;
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0) begin
-      @(negedge cfg_clk);
+      @(negedge cfg_tick);
       waited++;
       if (waited > 40) begin
         bench_fail($sformatf("register access to %03h: reg_ack did not fall within 40 cfg_clk cycles", addr));
@@ -541,7 +614,7 @@ module amx_tb;
   // resets
   task automatic pulse_fab_reset(int cycles);
     model.flushing = 1;
-    @(negedge fab_clk);
+    @(negedge fab_tick);
     fab_rst_n = 1'b0;
     for (int s = 0; s < NUM_SLICES; s++)
       model.link_reset(s, fab_cycle);
@@ -551,10 +624,10 @@ module amx_tb;
   endtask
 
   task automatic pulse_pc_reset(int slice, int cycles);
-    @(negedge pc_clk[slice]);
+    @(negedge pc_tick[slice]);
     pc_rst_n[slice] = 1'b0;
     model.link_reset(slice, fab_cycle);
-    repeat (cycles) @(negedge pc_clk[slice]);
+    repeat (cycles) @(negedge pc_tick[slice]);
     pc_rst_n[slice] = 1'b1;
   endtask
 
@@ -562,7 +635,7 @@ module amx_tb;
     int waited;
     waited = 0;
     while (sch_link_up[slice] !== 1'b1) begin
-      @(negedge pc_clk[slice]);
+      @(negedge pc_tick[slice]);
       waited++;
       if (waited > limit) begin
         bench_fail($sformatf("%s: sch_link_up[%0d] did not rise within %0d pc_clk cycles", what, slice, limit));
@@ -596,6 +669,8 @@ module amx_tb;
       window_start[i] = 64'h7fff_ffff_ffff_0000;
       window_count[i] = 0;
       avoid_bucket[i] = -1;
+      fab_edges_released[i] = 0;
+      fab_end_release[i] = 0.0;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       drive_cmd[p] = '0;
@@ -608,9 +683,9 @@ module amx_tb;
       test_name = "workload";
 
     // all resets for 22 cfg_clk cycles
-    repeat (10) @(negedge cfg_clk);
+    repeat (10) @(negedge cfg_tick);
     judging = 1;
-    repeat (12) @(negedge cfg_clk);
+    repeat (12) @(negedge cfg_tick);
     fab_rst_n = 1'b1;
     pc_rst_n = '1;
     cfg_rst_n = 1'b1;
@@ -628,6 +703,7 @@ module amx_tb;
       "reset_cfg": test_reset_cfg();
       "link_down": test_link_down();
       "regs": test_regs();
+      "scan_clock": test_scan_clock();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run(1);

@@ -88,12 +88,27 @@ task automatic release_link(int link);
   links[link].hold_credits = 0;
 endtask
 
+task automatic wait_all_at_limit(int limit);
+  for (int waited = 0; waited < limit; waited++) begin
+    bit full;
+    full = 1;
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (links[s].outstanding.size() < OUTSTANDING_MAX)
+        full = 0;
+    if (full)
+      return;
+    wait_cycles(1);
+  end
+endtask
+
 task automatic test_hazards();
   logic [35:0] a;
   logic [35:0] b;
   logic [35:0] list[$];
   logic [31:0] replays_before;
   logic [31:0] counter_value;
+  logic [35:0] limit_addr[NUM_SLICES];
+  logic [35:0] other_addr[NUM_SLICES];
   int link;
   int bucket;
   longint at;
@@ -291,6 +306,38 @@ task automatic test_hazards();
     bench_fail($sformatf("outstanding limit: slice %0d outstanding counter reads %0d, expected %0d", link, counter_value, OUTSTANDING_MAX));
   release_link(link);
   wait_quiet(2000, "hazards outstanding limit");
+
+  // at the outstanding limit, the retire that lets a write through also frees that write's entry
+  // Only the retire of the entry's one command is returned, so the counter drops in the cycle that
+  // frees the entry, and the held write must be sent as new however its replays line up.
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    limit_addr[s] = model.address_for(s, -1, random_address());
+    other_addr[s] = model.address_for(s, -1, random_address());
+    while (other_addr[s] == limit_addr[s])
+      other_addr[s] = model.address_for(s, -1, random_address());
+    hold_link(s);
+    send(s, 1'b1, 1'b0, limit_addr[s], EXPECT_NEW);
+  end
+  for (int n = 0; n < OUTSTANDING_MAX - 1; n++)
+    for (int s = 0; s < NUM_SLICES; s++)
+      send((n + s) % NUM_PORTS, 1'b1, 1'b0, other_addr[s]);
+  wait_all_at_limit(900);
+  for (int offset = 0; offset < 8; offset++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (links[s].outstanding.size() != OUTSTANDING_MAX)
+        bench_fail($sformatf("retire at the limit: %0d commands outstanding on link %0d, expected %0d",
+                             links[s].outstanding.size(), s, OUTSTANDING_MAX));
+      send((s + offset + 1) % NUM_PORTS, 1'b1, 1'b0, limit_addr[s], EXPECT_NEW);
+    end
+    wait_cycles(16 + offset);
+    for (int s = 0; s < NUM_SLICES; s++)
+      links[s].release_address(limit_addr[s]);
+    wait_acked(300, "hazards retire at the limit");
+    wait_all_at_limit(100);
+  end
+  for (int s = 0; s < NUM_SLICES; s++)
+    release_link(s);
+  wait_quiet(2000, "hazards retire at the limit");
 endtask
 
 task automatic test_split_dup();
@@ -420,6 +467,31 @@ task automatic test_slots();
   $display("note: at most %0d acknowledged commands waited for the slow link", model.max_unsent);
   links[link].hold_credits = 0;
   wait_quiet(1500, "slots");
+
+  // every slot of every port holds a 64-byte command whose second half waits at a full egress FIFO
+  // The link gets one credit every 8 cycles, so its FIFO stays full and each port's oldest command has
+  // its first half done and its second half replaying. An early acknowledge then shows as one
+  // acknowledged half more than the FIFO holds.
+  link = (link + 1 + $urandom_range(NUM_SLICES - 2)) % NUM_SLICES;
+  links[link].hold_credits = 1;
+  links[link].credit_allowance = 0;
+  for (int p = 0; p < NUM_PORTS; p++)
+    for (int n = 0; n < SLOTS + 8; n++) begin
+      a = random_address();
+      while (model.pc_of(a | 36'h1) != link || model.pc_of(a & ~36'h1) == link)
+        a = random_address();
+      send(p, n % 3 == 0, 1'b1, a);
+    end
+  for (int waited = 0; !(stimulus_empty() && model.all_acked()) && waited < 500; waited++) begin
+    links[link].credit_allowance++;
+    wait_cycles(8);
+  end
+  if (!stimulus_empty() || !model.all_acked())
+    bench_fail($sformatf("slots: 64-byte commands split onto link %0d not acknowledged while it got one credit per 8 cycles%s",
+                         link, oldest_unacked()));
+  $display("note: at most %0d acknowledged halves waited for link %0d", model.max_unsent, link);
+  links[link].hold_credits = 0;
+  wait_quiet(1500, "slots 64-byte");
 endtask
 
 task automatic test_reset_fab();
@@ -503,21 +575,21 @@ task automatic test_reset_cfg();
   background_traffic(900, 2, 1'b1);
 
   // reset while a read is in flight, then a request in the first cycle after it
-  @(negedge cfg_clk);
+  @(negedge cfg_tick);
   reg_write = 1'b0;
   reg_addr = mask_lo(3);
   reg_req = 1'b1;
-  repeat (3) @(negedge cfg_clk);
+  repeat (3) @(negedge cfg_tick);
   cfg_rst_n = 1'b0;
   reg_req = 1'b0;
-  repeat (12) @(negedge cfg_clk);
+  repeat (12) @(negedge cfg_tick);
   cfg_rst_n = 1'b1;
   reg_write = 1'b0;
   reg_addr = mask_lo(0);
   reg_req = 1'b1;
   waited = 0;
   while (reg_ack !== 1'b1 && waited < 60) begin
-    @(negedge cfg_clk);
+    @(negedge cfg_tick);
     waited++;
   end
   if (reg_ack !== 1'b1)
@@ -526,26 +598,26 @@ task automatic test_reset_cfg();
     bench_fail($sformatf("reset_cfg: MASK_0_LO reads %08h error %0b after cfg reset", reg_rdata, reg_error));
   reg_req = 1'b0;
   while (reg_ack !== 1'b0 && waited < 120) begin
-    @(negedge cfg_clk);
+    @(negedge cfg_tick);
     waited++;
   end
 
   // reset while reg_ack is high, before the request falls
-  @(negedge cfg_clk);
+  @(negedge cfg_tick);
   reg_write = 1'b1;
   reg_addr = REG_CTRL;
   reg_wdata = 32'h1;
   reg_req = 1'b1;
   waited = 0;
   while (reg_ack !== 1'b1 && waited < 60) begin
-    @(negedge cfg_clk);
+    @(negedge cfg_tick);
     waited++;
   end
   if (reg_ack !== 1'b1)
     bench_fail("reset_cfg: write of CTRL got no reg_ack");
   cfg_rst_n = 1'b0;
   reg_req = 1'b0;
-  repeat (12) @(negedge cfg_clk);
+  repeat (12) @(negedge cfg_tick);
   cfg_rst_n = 1'b1;
   reg_expect(REG_CTRL, 32'h1, "CTRL after cfg reset");
   reg_expect(mask_lo(5), mask[31:0], "MASK_5_LO after cfg reset");
@@ -582,12 +654,25 @@ task automatic test_link_down();
   wait_quiet(2000, "link_down");
 endtask
 
+task automatic idle_probe(int port, int offset, output bit idle);
+  logic [31:0] rdata;
+  wait_quiet(300, "idle probe");
+  @(negedge cfg_tick);
+  send(port, 1'b0, 1'b0, random_address(), EXPECT_ANY, fab_cycle + 1 + offset);
+  reg_read(REG_STATUS, rdata);
+  idle = rdata[0];
+endtask
+
 task automatic test_regs();
   logic [31:0] rdata;
+  logic [31:0] discarded;
   logic [35:0] addr;
   logic [35:0] list[$];
   longint sent;
   int link;
+  int idle_top;
+  int latency;
+  bit idle;
   set_policy(2, 0, 3, 0, 1'b0);
 
   // reset values
@@ -632,6 +717,38 @@ task automatic test_regs();
     reg_expect(counter_addr(s, 3), 32'h0, "slice outstanding");
   end
 
+  // STATUS.idle with one command in flight
+  // The read samples at a fixed cycle, so the largest offset that still reads busy is the command's
+  // acceptance. It must be the same on every port, and busy must hold back to the cycle before its
+  // acknowledge.
+  idle_top = -1;
+  model.max_latency[0] = 0;
+  for (int offset = 24; offset >= 4 && idle_top < 0; offset--) begin
+    idle_probe(0, offset, idle);
+    if (!idle)
+      idle_top = offset;
+  end
+  if (idle_top < 0)
+    bench_fail("STATUS.idle never read 0 with a command in flight");
+  else begin
+    latency = model.max_latency[0];
+    $display("note: STATUS.idle busy from offset %0d, acknowledge latency %0d", idle_top, latency);
+    for (int offset = idle_top - 1; offset > idle_top - latency + 1; offset--) begin
+      idle_probe(0, offset, idle);
+      if (idle)
+        bench_fail($sformatf("STATUS.idle read 1 with port 0's command accepted %0d cycles before the read's first busy offset",
+                             idle_top - offset));
+    end
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      idle_probe(p, idle_top, idle);
+      if (idle)
+        bench_fail($sformatf("STATUS.idle read 1 in port %0d's acceptance cycle, port 0 reads 0 there", p));
+      idle_probe(p, idle_top + 1, idle);
+      if (!idle)
+        bench_fail($sformatf("STATUS.idle read 0 before port %0d's command was accepted", p));
+    end
+  end
+
   // outstanding counter
   link = $urandom_range(NUM_SLICES - 1);
   fill_addresses(link, -1, 10, list);
@@ -661,6 +778,21 @@ task automatic test_regs();
   model.drain_check();
   reg_expect(counter_addr(link, 2), 32'(20 - sent), "slice discarded");
   reg_expect(counter_addr(link, 0), 32'(model.lookups(link)), "slice lookups after discard");
+
+  // discarded counter: a write whose retire the scheduler holds at the link reset
+  link = (link + 1) % NUM_SLICES;
+  reg_read(counter_addr(link, 2), discarded);
+  hold_link(link);
+  send(2, 1'b1, 1'b0, model.address_for(link, -1, random_address()), EXPECT_NEW);
+  wait_acked(300, "regs held retire");
+  for (int waited = 0; waited < 100 && links[link].outstanding.size() == 0; waited++)
+    wait_cycles(1);
+  pulse_pc_reset(link, 16);
+  release_link(link);
+  wait_link_up(link, 200, "regs held retire");
+  wait_quiet(300, "regs held retire");
+  reg_expect(counter_addr(link, 2), discarded + 32'd1, "slice discarded with a retire held");
+  reg_expect(counter_addr(link, 3), 32'h0, "slice outstanding after the link reset");
 
   // mask write while disabled but not idle
   link = (link + 3) % NUM_SLICES;
@@ -702,4 +834,34 @@ task automatic test_regs();
     send(n % NUM_PORTS, $urandom_range(1), $urandom_range(3) == 0, random_address());
   wait_quiet(1000, "traffic on the new hash");
   reg_expect(REG_STATUS, 32'h0000ff01, "STATUS when idle");
+endtask
+
+task automatic test_scan_clock();
+  logic [35:0] a;
+  longint at;
+  set_policy(2, 0, 3, 4, 1'b1);
+  reg_expect(REG_STATUS, 32'h0000ff01, "STATUS on scan_clk");
+
+  // mixed traffic, a duplicate pair, a read after write
+  background_traffic(24, 2, 1'b1);
+  wait_quiet(1500, "scan_clk traffic");
+  a = random_address();
+  at = fab_cycle + 4;
+  send(1, 1'b0, 1'b0, a, EXPECT_DUP, at);
+  send(4, 1'b0, 1'b0, a, EXPECT_DUP, at);
+  a = random_address();
+  send(6, 1'b1, 1'b0, a, EXPECT_NEW, at);
+  send(6, 1'b0, 1'b0, a, EXPECT_RAW, at);
+  wait_quiet(300, "scan_clk duplicate and read after write");
+  for (int s = 0; s < NUM_SLICES; s++)
+    reg_expect(counter_addr(s, 0), 32'(model.lookups(s)), "slice lookups on scan_clk");
+
+  // link resets, then traffic across the links that came back
+  pulse_pc_reset(0, 12);
+  pulse_pc_reset(7, 12);
+  wait_link_up(0, 40, "scan_clk link 0 reset");
+  wait_link_up(7, 40, "scan_clk link 7 reset");
+  background_traffic(8, 3, 1'b1);
+  wait_quiet(1500, "scan_clk after link resets");
+  reg_expect(REG_STATUS, 32'h0000ff01, "STATUS after traffic on scan_clk");
 endtask
