@@ -73,32 +73,39 @@ yet shown either way. Each fix is in the specification.
        registers of the slice. The 21st-oldest retire matches the current generation and frees the
        entry while 255 newer writes are outstanding.
      - medium
-     - Each slice counts commands sent and not retired and replays at L1 at 255. The bound no longer
-       rests on the scheduler.
-     - model: pipe, bench: hazards
+     - Each slice counts commands sent and not retired and replays at L1 at 255. Both models showed
+       that the bound also needs the scheduler to return the retires of one entry in command order,
+       which the interface specification now requires.
+     - model: pipe, model: link, bench: hazards
    * - 9
      - Windows, rejoin tables, hash folds, launch and crossbar multiplexers and the rejoin decode
        come to about 25,000 cells before control logic, and about 34,000 in all, against 16,000
        planned for the top.
      - high
      - The planned top size is about 30,000 from the register count and is corrected from the first
-       synthesis. The locked ceiling of 32,000 cells lets the size check accept up to 48,000.
-     - run: synth-count-1
+       synthesis. The locked ceiling of 32,000 cells lets the size check accept up to 48,000. The
+       first synthesis gave 62,871 cells and the current RTL 62,910, so the finding stands. The
+       rejoin and the windows hold 60% of it.
+     - run: synth-count-1 (open)
    * - 10
      - With the lanes in their columns, a request of lane 0 and its grant cross at least 496 um in
        the allocation cycle (998 ps at SS with LVT), and duplicate detection after the FIFO read
        takes 976 ps.
      - high
      - Hash, duplicate detection, windows, allocator, crossbar multiplexers and rejoin tables are
-       gathered in a hub at the middle of the strip, and each long wire has a separate stage.
-     - run: top-place-1
+       gathered in a hub at the middle of the strip, and each long wire has a separate stage. At the
+       first placement the hub still missed by 530 ps on the fold and duplicate decision, so the fold
+       got a register of its own, and then by 248 ps on allocation into the launch mux, so only the
+       taken entry's index is registered and its payload read in the next cycle.
+     - run: top-place-1, run: top-place-2, run: top-place-3
    * - 11
      - M7 is vertical in this PDK, so only M4 and M6 run east-west in the top strip. With the lanes
        spread out, about 1,370 through wires need 1,460 to 1,640 horizontal tracks.
      - medium
      - With the hub, the busiest cut carries about 570 wires on about 1,440 tracks, and the mask
-       broadcast stays inside the hub.
-     - run: top-place-1
+       broadcast stays inside the hub. With 64,000 cells the hub spread over most of the 42 um strip
+       and global routing left 18,013 overflows around it, so the strip is 59.4 um tall.
+     - run: top-place-2, run: top-place-3
    * - 12
      - The farthest fab_clk sinks, in slice 7, see 337 ps of top tree and 294 ps of slice tree at SS
        with LVT buffers, 632 ps against the limit of 600 ps.
@@ -145,10 +152,12 @@ yet shown either way. Each fix is in the specification.
        cells.
      - open
      - EGRESS_DEPTH (16 to 26) is set at the first synthesis to bring the slice nearest 21,000
-       cells.
+       cells. Depth 17 gives 20,926 cells.
      - run: synth-count-1
    * - D3
      - 32 rejoin slots per port may not hold full throughput under saturation.
      - open
-     - None yet. The workload run measures the throughput with 32 slots.
+     - None yet. The workload run measures the throughput with 32 slots. Counters added to a copy
+       of the RTL traced its shortfall to full-bucket replays in the slices. Slot stalls were not
+       counted.
      - bench: workload, bench: slots

@@ -312,7 +312,9 @@ Register port
 
 The register port is four-phase. The client raises reg_req with reg_write, reg_addr and reg_wdata
 stable, holds them until reg_ack is 1, then drops reg_req and waits for reg_ack to fall before the
-next request. reg_rdata and reg_error are valid while reg_ack is 1.
+next request. reg_rdata and reg_error are valid while reg_ack is 1. reg_ack falls only after reg_req
+has fallen and the fab_clk side has closed the access, so the time from reg_req falling to reg_ack
+falling includes two synchronizer crossings.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +515,9 @@ reset.
      - Commands to pseudo-channel i are acknowledged with link_down until the link is up again on
        the fab_clk side. Other commands are not affected.
      - sch_link_up[i] falls, sch_rtr_ready[i] is low, credits are ignored. The link comes up after
-       release with 16 credits and sequence number 0. The other links run on.
+       release with 16 credits and sequence number 0. The other links run on. sch_link_up rises only
+       after both ends of the link are out of reset, and no earlier than the third pc_clk edge after
+       the fab_clk end leaves reset.
      - SLICE_i counter 2 grows by the outstanding count. STATUS shows link i down.
    * - cfg_rst_n
      - Not affected.

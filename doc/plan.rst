@@ -776,7 +776,13 @@ BENCH PASS or BENCH FAIL.
    * - regs
      - Reset values, unknown and read-only addresses, mask writes while enabled and while busy, the
        slice counters (lookups, outstanding, discarded), cl_ready following CTRL.enable, a new hash
-       with traffic that follows it.
+       with traffic that follows it. STATUS.idle read at a sweep of offsets after one acceptance, and
+       the discard count after a pc_rst_n pulse with one retire held.
+     -
+   * - scan_clock
+     - test_mode high and test_se low, so every clock comes from scan_clk, with traffic, register
+       reads and two link resets. No output changes across a falling edge of scan_clk, and
+       sch_link_up rises no earlier than the third pc clock edge after the fab end leaves reset.
      -
 
 The flow runs are recorded under runs/ (run: synth-count-1 for the first synthesis and its cell
