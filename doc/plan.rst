@@ -445,6 +445,11 @@ core height is then 8,491 / 58.968 = 144.0 um, rounded to 533 rows (143.91 um). 
 margin on each side the slice outline is 60.048 x 144.99 um, and the utilization is 4,500 / 8,486 =
 53.0%.
 
+The flow keeps the width and the 53% target and takes the height from the synthesized cell area,
+with the scan flops at their swapped size and 3% for growth in placement. At EGRESS_DEPTH 17 that
+gives a slice of 60.048 x 140.94 um, which placed at 52% (run: slice-place-3). The table below is the
+derivation from the estimate.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -505,6 +510,12 @@ the west channel).
 The width of the die is 8 x 60.048 + 9 x 10.8 = 577.584 um. Its height is the 8.1 um strip under the
 slices (30 rows, the scheduler-link port buffers and the pc_clk multiplexers), the 144.99 um slice,
 and a 42.12 um top strip above, 195.21 um in all. The outline is 2.96:1.
+
+The top has about twice the cells of this estimate (62,910 synthesized). In the 42.12 um strip its
+hub spread over most of the width and into the channels, and global routing left 18,013 overflows
+(run: top-place-2). The strip is therefore 59.4 um (220 rows) tall. With the 140.94 um slice the die
+is 577.584 x 208.44 um, 2.77:1, and global routing leaves 160 overflows (run: top-place-3). The
+figures below are those of the estimate.
 
 The height of the top strip is set by its east-west wiring, not by its area. M7 is vertical in this
 PDK, so only M4 (0.048 um pitch) and M6 (0.064 um pitch) run along the strip, and M6 also carries a

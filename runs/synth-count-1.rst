@@ -36,6 +36,10 @@ a clock gate instead. Mapped to RVT cells the entry state fell from 12,008 to 8,
      - 0813a78
      - 64,246
      - rejoin 20,807, eight windows 17,744 (with the hash register)
+   * - amx_top
+     - 26502ba
+     - 62,910
+     - (the launch register holds only the taken entry)
 
 Egress depth
 ------------
@@ -68,7 +72,7 @@ Top size
 --------
 
 The top misses its size. The specification plans 16,000 cells and the limits lock 32,000, which the size
-check takes up to 1.5 times (48,000). The synthesized top has 64,246. The rejoin (32 slots with
+check takes up to 1.5 times (48,000). The synthesized top has 62,910 at commit 26502ba. The rejoin (32 slots with
 tags and completion bits per port, decoded from up to 16 routes a cycle) and the eight
 dispatch windows (eight entries of 70 bits per lane) hold 60% of it. The window and rejoin storage is
 what the plan's own register count gives. The rejoin's per-slot decode is larger than the plan's

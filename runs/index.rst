@@ -1,0 +1,104 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS (0.63 V, 100 C) with the project's SDC
+in flow mode, 5% OCV, 30 ps setup uncertainty, 10% on the SRAMs, ideal clocks and placement
+parasitics. Hold, DRC and routing are not judged before the clock tree and routing, which are not
+built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - fab_clk WNS (ps)
+     - fab_clk TNS (ns)
+     - pc_clk WNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synth-count-1
+     - 73494b8 to d0ef163
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - slice 20,926 cells, top 64,246 cells
+   * - slice-place-1
+     - 73494b8
+     - detailed placement
+     - -102.1
+     - -152.7
+     - +382.2
+     - not run
+     - not read
+     - not run
+     - 5,344 um2, 53%
+   * - slice-place-2
+     - c168ec3
+     - detailed placement
+     - +5.9
+     - 0
+     - +468.4
+     - not run
+     - none
+     - not run
+     - 52%
+   * - slice-place-3
+     - d0ef163
+     - detailed placement
+     - +14.0
+     - 0
+     - +497.4
+     - not run
+     - none
+     - not run
+     - 4,293 um2, 52%
+   * - top-place-1
+     - 73494b8
+     - detailed placement
+     - -530.3
+     - -598.1
+     - +580.0
+     - not run
+     - not run
+     - not run
+     - 90,560 um2 with the slices
+   * - top-place-2
+     - 0813a78
+     - detailed placement
+     - -247.7
+     - -95.7
+     - +597.7
+     - not run
+     - 18,013 (global route, 10 rounds)
+     - not run
+     - 83,678 um2 with the slices
+   * - top-place-3
+     - 3a531ff
+     - detailed placement
+     - +3.2
+     - 0
+     - +604.9
+     - not run
+     - 160 (global route, 10 rounds)
+     - not run
+     - 78,850 um2 with the slices, 66%
+   * - bench-workload
+     - 0813a78 to d0ef163
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - commands_per_cycle 5.19 to 6.40 by seed
+
+Records: synth-count-1.rst, slice-place.rst, top-place.rst, bench-workload.rst. Pictures:
+slice-place-3.png, top-place.png.
