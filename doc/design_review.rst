@@ -112,7 +112,8 @@ yet shown either way. Each fix is in the specification.
      - medium
      - The trunk, the H-tree and both levels of tree use SLVT buffers (535 ps, estimate), with 300
        ps for the top and 260 ps for the slice.
-     - none yet, measured after clock tree synthesis
+     - run: slice-cts-1 (the slice's share: fab_clk insertion 216.7 to 260.4 ps at SS, skew 43.8 ps;
+       pc_clk 144.8 to 165.1 ps, skew 20.3 ps). The top's tree is not built yet (run: top-cts-1).
    * - S1
      - Lane 1 holds an older W X for the pseudo-channel when ports 0 and 1 read X in the same cycle.
        The combined read, granted from lane 0, overtakes the write of port 1.
@@ -146,7 +147,8 @@ yet shown either way. Each fix is in the specification.
      - open
      - The slice constraints put scan_clk on both clock ports in shift mode, so the flow times these
        paths and repairs their hold.
-     - none yet, shift-mode hold after clock tree synthesis
+     - run: slice-cts-1 repairs hold with scan_clk on both clock ports (flow mode), +8.3 ps at FF
+       over all clocks, on placement parasitics. Not yet read from flat shift-mode timing.
    * - D2
      - The slice may not reach the planned 21,000 cells, since one egress entry is only about 110
        cells.

@@ -23,7 +23,7 @@ TOP_IMAGE_LEFS = $(SLICE_IMAGE_LEFS) --lef $(KIT_LEF)/fakeregfile_32x46.lef --le
 FP_CHECK = openroad -python -exit flow/check_floorplan.py --settings flow/amx_slice/config.mk
 FP_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 
-.PHONY: synth-slice place-slice synth-top place-top fp-check fp-check-reject flow-ci
+.PHONY: synth-slice place-slice cts-slice synth-top place-top cts-top fp-check fp-check-reject flow-ci
 
 synth-slice:
 	$(SLICE_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
@@ -32,12 +32,20 @@ place-slice:
 	$(SLICE_FLOW) abstract "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
 	$(PYTHON_EXE) flow/layout_image.py $(SLICE_RESULTS)/3_place.def build/flow/amx_slice.png $(SLICE_IMAGE_LEFS)
 
+# The tree stage follows the slice's placed views, which the top reads, so
+# place-slice stops short of it.
+cts-slice:
+	$(SLICE_FLOW) cts "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
+
 synth-top:
 	$(TOP_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 
 place-top: place-slice
 	$(TOP_FLOW) detail_place "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/3_place.def build/flow/amx_top.png $(TOP_IMAGE_LEFS)
+
+cts-top: place-slice
+	$(TOP_FLOW) cts "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 
 fp-check: place-slice
 	$(FP_CHECK) --db $(FP_CHECK_DB)

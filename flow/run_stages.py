@@ -20,6 +20,7 @@ STAGES = {
         ("scan_stitch", "scan_stitch.tcl", "3_stitch.odb"),
         ("detail_place", "detail_place.tcl", "3_place.odb"),
         ("abstract", "slice_abstract.tcl", "amx_slice.lib"),
+        ("cts", "clock_tree.tcl", "4_cts.odb"),
     ],
     "amx_top": [
         ("synth", None, "1_2_yosys.v"),
@@ -29,6 +30,7 @@ STAGES = {
         ("global_place", "global_place.tcl", "3_gpl.odb"),
         ("scan_stitch", "scan_stitch.tcl", "3_stitch.odb"),
         ("detail_place", "detail_place.tcl", "3_place.odb"),
+        ("cts", "clock_tree.tcl", "4_cts.odb"),
     ],
 }
 

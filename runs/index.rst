@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, in order. Timing is at SS (0.63 V, 100 C) with the project's SDC
 in flow mode, 5% OCV, 30 ps setup uncertainty, 10% on the SRAMs, ideal clocks and placement
-parasitics. Hold, DRC and routing are not judged before the clock tree and routing, which are not
-built yet.
+parasitics. Hold is judged only after the clock tree, at SS and FF. DRC and detailed routing are not
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +89,26 @@ built yet.
      - 160 (global route, 10 rounds)
      - not run
      - 78,850 um2 with the slices, 66%
+   * - slice-cts-1
+     - 9114a06 and the clock-tree stage
+     - clock tree, setup and hold repair
+     - +13.2 (SS, all clocks)
+     - 0
+     - (in the SS figure)
+     - +24.3 SS, +8.3 FF
+     - not run
+     - not run
+     - 3,918 um2 cells, 59%, hold buffers 6.04%
+   * - top-cts-1
+     - 9114a06 and the clock-tree stage
+     - clock tree, stopped in setup repair
+     - -1,682.8 (first repair line)
+     - -5,373.2
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -100,5 +120,6 @@ built yet.
      - 
      - commands_per_cycle 5.19 to 6.40 by seed
 
-Records: synth-count-1.rst, slice-place.rst, top-place.rst, bench-workload.rst. Pictures:
+Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
+bench-workload.rst. Pictures:
 slice-place-3.png, top-place.png.

@@ -10,12 +10,12 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 ![The top placed, slices in a row along the south edge](runs/top-place.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing and GDS are not
-built yet.
+The design is **not signed off**. It is placed at both levels and the slice has its clock tree; the
+top's clock tree, routing and GDS are not built yet.
 
 ## Targets and results
 
-Figures come from commits d0ef163 to 3a531ff, and each names the run that gave it (records in runs/,
+Figures come from commits d0ef163 to 9114a06, and each names the run that gave it (records in runs/,
 table in runs/index.rst).
 
 | Target | Limit | Measured | Run |
@@ -34,10 +34,13 @@ table in runs/index.rst).
 | Slice utilization | 53% | 52% after placement | slice-place-3 |
 | Line and branch coverage | 90% | passed | signoff coverage, d0ef163 |
 | Mutants | 26 of 30, 14 of 20 control | passed, 2 survivors | signoff mutants, d362960 |
+| Slice after its clock tree: setup and hold, SS and FF | met | setup +13.2 / +202.1 ps, hold +24.3 / +8.3 ps (placement parasitics) | slice-cts-1 |
+| Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 260.4 ps max, 43.8 ps | slice-cts-1 |
+| pc_clk insertion and skew within the slice | 350 ps, 80 ps | 165.1 ps max, 20.3 ps | slice-cts-1 |
+| fab_clk insertion and skew across the hierarchy | 600 ps, 100 ps | not measured, the top's tree did not finish | top-cts-1 |
+| Slice hold-buffer area | 8% of cell area | 6.04% | slice-cts-1 |
+| Slice SLVT share | 32% of cells | 18.4% | slice-cts-1 |
 | Setup and hold at SS, TT, FF after routing | met | not run | none |
-| fab_clk insertion and skew, pc_clk insertion and skew | 600 / 100 ps, 350 / 80 ps | not run | none |
-| Hold-buffer area | 8% of cell area per level | not run | none |
-| SLVT share | 32% of cells | not run | none |
 | Static IR drop | 1.0% slice, 2.0% top | not run | none |
 
 ## What is closed and what is open
@@ -52,9 +55,10 @@ Open, each with its figure in signoff/pending:
 - throughput: 6.3415 against 6.4; the slices' two-way tables fill under linear streams and the replays
   starve them (runs/bench-workload.rst)
 - top size: 62,910 cells against 48,000 (runs/synth-count-1.rst)
-- clock trees, routing, GDS, the slice's abstract and timing views per corner, the full sign-off run
-  of both levels, and the project's own scripts for scan shift, four-state simulation, flat timing,
-  hold-buffer area, clock insertion and skew, SLVT share and channel widths
+- the top's clock tree (its first attempt stopped in setup repair at -1,682.8 ps on a slice input,
+  not yet diagnosed), routing, GDS, the slice's timing views per corner written after its tree, the
+  full sign-off run of both levels, and the project's own scripts for scan shift, four-state
+  simulation, flat timing, and the hold-buffer, insertion, skew and SLVT figures of the top
 - two surviving mutants: when reg_ack falls after reg_req, which no port shows, and an L1 that
   misses a retire freeing its entry in the same cycle, which the hazards run catches only when
   every slice carries the mutant
@@ -86,6 +90,6 @@ holds the placed slice to the floorplan and scan plan with flow/check_floorplan.
 check rejecting tests/cases/fp_check_signal_m6.mk), and runs `signoff run --early` on the placed slice
 and on the synthesized top. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make bench`, `make synth-slice`, `make place-slice`, `make synth-top`,
-`make place-top`, `make fp-check`, `make model`, and `make signoff`, which runs the full sign-off of
+Other targets: `make bench`, `make synth-slice`, `make place-slice`, `make cts-slice`, `make synth-top`,
+`make place-top`, `make cts-top` (unfinished), `make fp-check`, `make model`, and `make signoff`, which runs the full sign-off of
 both levels and fails today because nothing is routed.
