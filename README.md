@@ -35,7 +35,7 @@ table in runs/index.rst).
 | Line and branch coverage | 90% | passed | signoff coverage, d0ef163 |
 | Mutants | 26 of 30, 14 of 20 control | passed, 2 survivors | signoff mutants, d362960 |
 | Slice after its clock tree: setup and hold, SS and FF | met | setup +13.2 / +202.1 ps, hold +24.3 / +8.3 ps (placement parasitics) | slice-cts-1 |
-| Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 260.4 ps max, 43.8 ps | slice-cts-1 |
+| Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 260.4 ps max (0.4 ps over the share), 43.8 ps | slice-cts-1 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 165.1 ps max, 20.3 ps | slice-cts-1 |
 | fab_clk insertion and skew across the hierarchy | 600 ps, 100 ps | not measured, the top's tree did not finish | top-cts-1 |
 | Slice hold-buffer area | 8% of cell area | 6.04% | slice-cts-1 |
