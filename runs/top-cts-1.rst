@@ -28,7 +28,14 @@ The run used the stage script as it stood before its report section and one comm
 The steps that it reached are the same in the current script.
 
 The worst endpoint is a slice input, timed against the slice's view at its fab_clk pin. The diagnosis
-was not made. No insertion, skew, hold, hold-buffer or SLVT figure exists for the top.
+was not made. One lead from the log: to balance fab_clk between the macro tree (the slices' clock pins
+and the clock gates) and the register tree, the builder inserted 1,561 delay buffers::
+
+   [INFO CTS-0033] Balancing latency for clock fab_clk
+   [INFO CTS-0036]  inserted 1561 delay buffers
+
+Whether they delay the hub's launch registers against the slices' clock pins, which would give a
+setup miss of this size at the slice inputs, was not checked. No insertion, skew, hold, hold-buffer or SLVT figure exists for the top.
 
 Not checked: everything after the tree. The slice's view is still the placed one with ideal clocks,
 so even a finished run would not see the slice tree's 217 to 260 ps (slice-cts-1) behind each
