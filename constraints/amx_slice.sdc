@@ -130,8 +130,9 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from $scan_inputs
     set_false_path -hold -to $scan_outputs
   }
-} elseif {$scan_clock} {
-  port_budget scan_clk [concat [get_ports test_se] $scan_inputs] [expr {3000 + $strip}] $scan_outputs [expr {3000 + $strip}]
+} elseif {$sdc_mode eq "flow" && $scan_clock} {
+  # sign-off reads the scan budgets as the shift mode's second file
+  source [file join [file dirname [info script]] amx_slice_scan.sdc]
 }
 
 # fab_clk and pc_clk crossings

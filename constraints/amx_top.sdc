@@ -77,8 +77,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_32x46]
 
 source /opt/signoff/sdc.tcl
 
+# Each port delay set in between would make the next search retime the whole
+# design, so every clock's reference register is found before the first one.
+array unset ::port_reference
+foreach clock [all_clocks] {
+  set ::port_reference([get_name $clock]) [at_mean_arrival [get_name $clock]]
+}
+
 proc port_budget {clock inputs input_delay outputs output_delay} {
-  set outside [at_mean_arrival $clock]
+  set outside $::port_reference($clock)
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $input_delay $inputs
     set_input_delay {*}$outside -min 0 $inputs
@@ -148,8 +155,9 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from $scan_inputs
     set_false_path -hold -to $scan_outputs
   }
-} else {
-  port_budget scan_clk [concat [get_ports test_se] $scan_inputs] 3000 $scan_outputs 3000
+} elseif {$sdc_mode eq "flow"} {
+  # sign-off reads the scan budgets as the shift mode's second file
+  source [file join [file dirname [info script]] amx_top_scan.sdc]
 }
 
 # register port crossings

@@ -21,6 +21,13 @@ STAGES = {
         ("detail_place", "detail_place.tcl", "3_place.odb"),
         ("abstract", "slice_abstract.tcl", "amx_slice.lib"),
         ("cts", "clock_tree.tcl", "4_cts.odb"),
+        ("global_route", "global_route.tcl", "5_1_grt.odb"),
+        ("detail_route", "detail_route.tcl", "5_2_route.odb"),
+        ("eco", "eco.tcl", "5_3_eco.odb"),
+        ("final", "final.tcl", "6_final.odb"),
+        ("view_slow", "slice_view.tcl", "amx_slice_slow.lib", {"VIEW_CORNER": "slow"}),
+        ("view_typical", "slice_view.tcl", "amx_slice_typical.lib", {"VIEW_CORNER": "typical"}),
+        ("view_fast", "slice_view.tcl", "amx_slice_fast.lib", {"VIEW_CORNER": "fast"}),
     ],
     "amx_top": [
         ("synth", None, "1_2_yosys.v"),
@@ -30,7 +37,11 @@ STAGES = {
         ("global_place", "global_place.tcl", "3_gpl.odb"),
         ("scan_stitch", "scan_stitch.tcl", "3_stitch.odb"),
         ("detail_place", "detail_place.tcl", "3_place.odb"),
-        ("cts", "clock_tree.tcl", "4_cts.odb"),
+        ("cts", "top_clock_tree.tcl", "4_cts.odb"),
+        ("global_route", "global_route.tcl", "5_1_grt.odb"),
+        ("detail_route", "detail_route.tcl", "5_2_route.odb"),
+        ("eco", "eco.tcl", "5_3_eco.odb"),
+        ("final", "final.tcl", "6_final.odb"),
     ],
 }
 
@@ -86,13 +97,21 @@ def main():
     stamps = work / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
     hashed_settings = sorted(s for s in args.settings if s.split("=", 1)[0] not in NOT_HASHED)
-    sdc = setting("SDC_FILE")
-    views = setting("SLICE_LEF") + setting("SLICE_LIB") if args.level == "amx_top" else []
+    # the main SDC sources the level's other constraint files
+    sdc = setting("SDC_FILE") + sorted(str(path) for path in Path("constraints").glob(f"{args.level}_*.sdc"))
+    # The top places against the slice's placed view and builds its tree and
+    # routes against the routed views, one for each corner.
+    placed_views = setting("SLICE_LEF") + setting("SLICE_LIB") if args.level == "amx_top" else []
+    routed_views = setting("SLICE_ROUTED_VIEWS") if args.level == "amx_top" else []
 
     # A stage runs again when any input differs in content: its scripts, the
     # settings, the SDC, the RTL or slice views, or the stage before it.
     previous = ""
-    for name, script, output in stages:
+    routed = False
+    for name, script, output, *stage_settings in stages:
+        stage_settings = [f"{key}={value}" for key, value in (stage_settings[0] if stage_settings else {}).items()]
+        routed = routed or name == "cts"
+        views = placed_views + (routed_views if routed else [])
         if name == "synth":
             files = [config] + sdc + setting("VERILOG_FILES")
         else:
@@ -100,7 +119,7 @@ def main():
         missing = [str(path) for path in files if not Path(path).is_file()]
         if missing:
             sys.exit(f"{args.level} {name}: missing input {' '.join(missing)}")
-        current = digest([previous, name] + hashed_settings, files)
+        current = digest([previous, name] + hashed_settings + stage_settings, files)
         stamp = stamps / f"{name}.sha256"
         if stamp.is_file() and stamp.read_text() == current and (results / output).is_file():
             print(f"{args.level} {name}: inputs unchanged, kept {results / output}")
@@ -119,7 +138,7 @@ def main():
                 for path in files:
                     if Path(path).parent == SCRIPTS:
                         shutil.copy(path, copy)
-                command = make + ["run", f"RUN_SCRIPT={copy / script}", f"RUN_LOG_NAME_STEM={name}"]
+                command = make + stage_settings + ["run", f"RUN_SCRIPT={copy / script}", f"RUN_LOG_NAME_STEM={name}"]
             print(f"{args.level} {name}: running", flush=True)
             if subprocess.run(command).returncode != 0:
                 sys.exit(f"{args.level} {name}: failed")

@@ -16,7 +16,7 @@ sdc = ["constraints/amx_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/amx_slice.sdc"]
+sdc = ["constraints/amx_slice.sdc", "constraints/amx_slice_scan.sdc"]
 
 # the slice's limits lock only its clocks, so every port budget below is the project's
 [[timing.port]]

@@ -25,7 +25,7 @@ sdc = ["constraints/amx_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/amx_top.sdc"]
+sdc = ["constraints/amx_top.sdc", "constraints/amx_top_scan.sdc"]
 
 # the locked entries give the functional ports no budget in shift, where they run on scan_clk
 [[timing.port]]

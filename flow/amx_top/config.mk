@@ -25,6 +25,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export SLICE_LEF ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef
 export SLICE_LIB ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lib
 
+# the routed slice, one timing view for each corner, read from the tree on
+export SLICE_VIEWS ?= build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice
+export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)_slow.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)_typical.lib
+export SLICE_LIB_FAST ?= $(SLICE_VIEWS)_fast.lib
+export SLICE_ROUTED_VIEWS = $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)
+
 # floorplan
 export SLICE_CHANNEL = 10.8
 export SOUTH_STRIP = 8.1

@@ -22,13 +22,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 and V8 arrays break the cut spacing rules, so both connections
 # use wider cut pitches.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices take their supply from M7 onto their M6 pins
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells amx_slice -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # port FIFOs take their M4 supply from the M5 straps
 define_pdn_grid -name port_sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0.54 0.54 0.54 0.54}
