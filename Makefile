@@ -35,3 +35,8 @@ ci: mutants flow-ci early-slice early-top
 signoff:
 	$(SIGNOFF) run signoff/amx_slice.toml
 	$(SIGNOFF) run signoff/amx_top.toml
+
+# feed points of the top's supply, under the bump pads on its M9 straps
+signoff/amx_top.bumps.toml: flow/bump_sources.py
+	$(MAKE) place-top
+	openroad -python -exit flow/bump_sources.py --db $(TOP_RESULTS)/2_pdn.odb --out $@

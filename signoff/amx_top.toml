@@ -1,4 +1,4 @@
-include = "signoff/amx_top.limits.toml"
+include = ["signoff/amx_top.limits.toml", "signoff/amx_top.bumps.toml"]
 design = "designs/amx_top.json"
 
 [files]
