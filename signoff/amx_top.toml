@@ -18,6 +18,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "amx_slice"
 lef = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef"
 gds = "build/flow/amx_slice/results/asap7/amx_slice/base/6_final.gds"
+lib = { slow = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_slow.lib", typical = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_typical.lib", fast = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_fast.lib" }
 
 [[mode]]
 name = "func"
