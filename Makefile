@@ -19,6 +19,7 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include checks/checks.mk
 
 # constraints and taps before routing
 early-slice: flow-ci

@@ -51,7 +51,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/amx_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

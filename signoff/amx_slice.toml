@@ -10,6 +10,11 @@ gds = "build/flow/amx_slice/results/asap7/amx_slice/base/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# the slice is tested where it stands, in the top's bench, whose port FIFOs need their model
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/amx_slice.sdc"]
