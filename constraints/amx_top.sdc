@@ -171,6 +171,14 @@ if {$sdc_mode ne "shift"} {
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fab_clk]
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks cfg_clk]
 }
+if {$sdc_mode eq "flow"} {
+  # With test_se free, scan_clk also clocks the register port's functional paths,
+  # from a cfg_clk tree about 500 ps ahead of the fab_clk tree. Capture is not a
+  # signed-off mode, and patterns must mask a capture across the port like any
+  # crossing, so the flow gives these paths no hold buffers.
+  set_false_path -hold -from [all_registers -clock cfg_clk] -to [all_registers -clock fab_clk]
+  set_false_path -hold -from [all_registers -clock fab_clk] -to [all_registers -clock cfg_clk]
+}
 
 # asynchronous resets
 # Each reset reaches only reset synchronizers, here and in the slices. The top's
