@@ -78,3 +78,5 @@ fourstate-reject: $(FOURSTATE_SIM)
 	vvp -n $(FOURSTATE_SIM) $$(cat tests/cases/fourstate_cfg_reset_held.args) > $(FOURSTATE_BUILD)/reject.rpt
 	grep -E '^reg_ack +never +FAIL' $(FOURSTATE_BUILD)/reject.rpt
 	grep -q '^FOURSTATE FAIL' $(FOURSTATE_BUILD)/reject.rpt
+
+include checks/metrics.mk

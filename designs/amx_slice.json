@@ -43,7 +43,18 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=hazards",
+      "+test=split_dup",
+      "+test=slots",
+      "+test=reset_fab",
+      "+test=reset_pc",
+      "+test=reset_cfg",
+      "+test=link_down",
+      "+test=regs",
+      "+test=scan_clock"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -23,7 +23,8 @@ TOP_IMAGE_LEFS = $(SLICE_IMAGE_LEFS) --lef $(KIT_LEF)/fakeregfile_32x46.lef --le
 FP_CHECK = openroad -python -exit flow/check_floorplan.py --settings flow/amx_slice/config.mk
 FP_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 
-.PHONY: synth-slice place-slice cts-slice synth-top place-top cts-top fp-check fp-check-reject flow-ci
+.PHONY: synth-slice place-slice cts-slice route-slice views-slice synth-top place-top cts-top route-top fp-check \
+  fp-check-reject flow-ci
 
 synth-slice:
 	$(SLICE_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
@@ -37,6 +38,21 @@ place-slice:
 cts-slice:
 	$(SLICE_FLOW) cts "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(SLICE_CORES)
 
+# ORFS streams the GDS from the DEF in the results folder, where its .lyt finds
+# the LEFs. It runs only when the DEF is newer than the GDS.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/amx_slice/config.mk WORK_HOME=$(SLICE_RUN)
+
+# routing and the final database on eight threads, whatever SLICE_CORES says
+route-slice:
+	$(SLICE_FLOW) final "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=8
+	test $(SLICE_RESULTS)/6_final.gds -nt $(SLICE_RESULTS)/6_final.def || $(SLICE_ORFS) do-gds
+	$(PYTHON_EXE) flow/layout_image.py $(SLICE_RESULTS)/6_final.def build/flow/amx_slice_route.png $(SLICE_IMAGE_LEFS)
+
+# timing views of the routed slice, one corner per stage
+views-slice: route-slice
+	$(SLICE_FLOW) view_fast "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=8
+
 synth-top:
 	$(TOP_FLOW) synth "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 
@@ -44,8 +60,20 @@ place-top: place-slice
 	$(TOP_FLOW) detail_place "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/3_place.def build/flow/amx_top.png $(TOP_IMAGE_LEFS)
 
-cts-top: place-slice
+# the top's tree is balanced against the routed slice's own views
+cts-top: views-slice
 	$(TOP_FLOW) cts "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+
+# The top's GDS takes the slice's in as a cell. The platform adds its other LEFs to
+# ADDITIONAL_LEFS, which a command-line value replaces, so the list is written out.
+TOP_GDS_LEFS = $(KIT_LEF)/fakeregfile_32x46.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_RESULTS)/amx_slice.lef
+TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=build/flow/amx_top \
+  "ADDITIONAL_LEFS=$(TOP_GDS_LEFS)" ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds
+
+route-top: views-slice
+	$(TOP_FLOW) final "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+	test $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.def || $(TOP_ORFS) do-gds
 
 fp-check: place-slice
 	$(FP_CHECK) --db $(FP_CHECK_DB)

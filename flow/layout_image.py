@@ -15,6 +15,8 @@ def main():
     options = db.LoadLayoutOptions()
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.lef_files = args.lef
+    # only the LEFs named here, since the results folder holds two views of the slice
+    options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.cell_outline_layer = "OUTLINE"
 

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at SS (0.63 V, 100 C) with the project's SDC
-in flow mode, 5% OCV, 30 ps setup uncertainty, 10% on the SRAMs, ideal clocks and placement
-parasitics. Hold is judged only after the clock tree, at SS and FF. DRC and detailed routing are not
-run yet.
+in flow mode, 5% OCV, 30 ps setup uncertainty and 10% on the SRAMs. Placed runs use ideal clocks and
+placement parasitics, and routed runs extracted parasitics. Hold is judged only after the clock tree,
+at SS and FF, and at TT too once routed. The DRC column counts the router's own markers.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,16 @@ run yet.
      - not run
      - not run
      - not read
+   * - slice-route-1
+     - 1b70a44 and the routing stages
+     - routed, ECO, GDS and views
+     - -15.2 (SS, extracted)
+     - -0.015
+     - +417.7
+     - +23.3 SS, +12.6 TT, +4.7 FF
+     - 0
+     - 0 router markers
+     - 3,895 um2 cells, 59%, hold buffers 6.52%
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -121,5 +131,5 @@ run yet.
      - commands_per_cycle 5.19 to 6.40 by seed
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
-bench-workload.rst. Pictures:
-slice-place-3.png, top-place.png.
+slice-route-1.rst, bench-workload.rst. Pictures:
+slice-place-3.png, top-place.png, slice-route-1.png.
