@@ -30,8 +30,9 @@ early-top: place-slice
 	$(TOP_FLOW) floorplan "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys_linked.v -j 4 --out $(BUILD)/signoff/early-top
 
-# the test command: bench with mutants, the slice placed and checked, and both levels' constraints
-ci: mutants flow-ci early-slice early-top
+# the test command: bench with mutants, the slice placed and checked, both levels' constraints,
+# and the four-state simulation of both synthesized netlists
+ci: mutants flow-ci early-slice early-top fourstate fourstate-reject
 
 signoff:
 	$(SIGNOFF) run signoff/amx_slice.toml
