@@ -95,8 +95,10 @@ if {!$eco_needed && ![timing_missed $corners $hold_margin]} {
   # repair
   # The nets that repair changes are timed on global routes, which read 20 to
   # 40 ps optimistic at SS against extraction, so setup is repaired to 10 ps.
-  # A 20 ps margin stopped repair with RSZ-0074 on a net of 57 loads.
-  repair_timing -setup -setup_margin 10 -max_passes 10
+  # A 20 ps margin stopped repair with RSZ-0074 on a net of 57 loads. A gate
+  # cloned here was placed away from its loads and read 194 ps after routing,
+  # so the ECO does not clone.
+  repair_timing -setup -setup_margin 10 -max_passes 10 -skip_gate_cloning
   repair_timing -hold -hold_margin [expr {2 * $hold_margin}]
 
   # useful skew

@@ -16,12 +16,13 @@ file rename -force ${views}_$corner.lib.part ${views}_$corner.lib
 
 # routed abstract
 # The top was placed against the abstract of the placed slice, so the routed
-# one is compared with it and kept beside it.
+# one is compared with it. It is kept with the reports, since the GDS merge
+# reads every LEF beside the DEF.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers ${views}_routed.lef.part
-  file rename -force ${views}_routed.lef.part ${views}_routed.lef
+  set routed $::env(REPORTS_DIR)/amx_slice_routed.lef
+  write_abstract_lef -bloat_occupied_layers $routed
   set comparison $::env(REPORTS_DIR)/amx_slice_lef.diff
-  if {[catch {exec diff $views.lef ${views}_routed.lef > $comparison}]} {
+  if {[catch {exec diff $views.lef $routed > $comparison}]} {
     utl::warn FLW 90 "the routed abstract differs from the placed one, see $comparison"
   } else {
     utl::info FLW 91 "the routed abstract equals the placed one"
