@@ -119,6 +119,26 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 0
      - 0 router markers
      - 3,895 um2 cells, 59%, hold buffers 6.52%
+   * - top-cts-2
+     - 1b70a44 and the top's tree stage
+     - clock tree built, repair stopped
+     - -92.7 (before repair)
+     - -13.4
+     - not read
+     - -450.5 SS, -324.6 FF (before repair)
+     - not run
+     - not run
+     - SLVT 25.7%
+   * - slice-route-2
+     - 4f82ca6
+     - routed, ECO, GDS and views
+     - -18.5 (SS, extracted)
+     - -0.119
+     - +417.6
+     - +29.3 SS, +11.2 TT, +0.1 FF
+     - 0
+     - 0 router markers
+     - 3,905 um2 cells, hold buffers 7.13%
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -131,5 +151,6 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - commands_per_cycle 5.19 to 6.40 by seed
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
-slice-route-1.rst, bench-workload.rst. Pictures:
-slice-place-3.png, top-place.png, slice-route-1.png.
+top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, bench-workload.rst. The project's own checks
+have records of their own: scan-shift-1.rst, fourstate-1.rst, flat-timing-1.rst, metrics-1.rst.
+Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png.
