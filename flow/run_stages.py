@@ -38,9 +38,9 @@ STAGES = {
         ("scan_stitch", "scan_stitch.tcl", "3_stitch.odb"),
         ("detail_place", "detail_place.tcl", "3_place.odb"),
         ("cts", "top_clock_tree.tcl", "4_cts.odb"),
-        ("global_route", "global_route.tcl", "5_1_grt.odb"),
+        ("global_route", "top_global_route.tcl", "5_1_grt.odb"),
         ("detail_route", "detail_route.tcl", "5_2_route.odb"),
-        ("eco", "eco.tcl", "5_3_eco.odb"),
+        ("eco", "top_eco.tcl", "5_3_eco.odb"),
         ("final", "final.tcl", "6_final.odb"),
     ],
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] top_repair.tcl]
 
 # slow and fast corners
 # The SRAMs have one view for both corners. The slice has a routed view for each.

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] top_repair.tcl]
+source [file join [file dirname [info script]] eco.tcl]
