@@ -726,6 +726,41 @@ The link model leaves out a second client port (with two ports the run passed 55
 pulses, 64-byte halves, hub duplicates and markers, window credits, the RAW dependency fields and
 the cycle timing of the pipeline.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit d0ef163, its last change. The slice is built from that RTL to GDS
+(run: slice-route-2) and the top through its clock tree (run: top-cts-2). A later change needs a
+reason from a report, a review finding or a failing test, which is then given here beside it. Two
+reports already call for one: the slice's retire match misses setup at SS by 18.5 ps and needs a
+register between the retire FIFO's head and the generation compare (run: slice-route-2), and the
+throughput goal is missed by full-bucket replays (run: bench-workload).
+
+The outlines at freeze follow from the slice's 53% utilization target and the slice row of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Level
+     - Outline
+     - Die area
+     - Basis
+   * - Slice
+     - 60.048 x 140.94 um
+     - 8,463.2 um2
+     - synthesized cells with scan flops and the four SRAMs at 53%, 3% for growth (52% after
+       placement, run: slice-place-3)
+   * - Top
+     - 577.584 x 208.44 um
+     - 120,391.6 um2
+     - eight slices and nine 10.8 um channels wide, the 8.1 um south strip, the slice and the
+       59.4 um top strip tall, 2.77:1
+
+A 3:1 outline of the same width is 192.53 um tall, which leaves a top strip of 43.5 um. At 42.12 um
+the hub's east-west wiring overflowed global routing 18,013 times (run: top-place-2), so the strip
+keeps 59.4 um and the outline is 2.77:1.
+
 Verification
 ------------
 
