@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] route_timing.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # The parasitics were extracted from the routed database in the session that
 # wrote it, because extraction rewrites the wires it reads and this session may
@@ -99,6 +100,9 @@ if {!$eco_needed && ![timing_missed $corners $hold_margin]} {
   # cloned here was placed away from its loads and read 194 ps after routing,
   # so the ECO does not clone.
   repair_timing -setup -setup_margin 10 -max_passes 10 -skip_gate_cloning
+  # What repair leaves short is swapped to SLVT along its worst path, which
+  # moves no cell, up to 30% of cells against the limit of 32%.
+  swap_critical_to_slvt slow 10 4 30 $log
   repair_timing -hold -hold_margin [expr {2 * $hold_margin}]
 
   # useful skew
