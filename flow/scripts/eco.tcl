@@ -100,9 +100,12 @@ if {!$eco_needed && ![timing_missed $corners $hold_margin]} {
   # cloned here was placed away from its loads and read 194 ps after routing,
   # so the ECO does not clone.
   repair_timing -setup -setup_margin 10 -max_passes 10 -skip_gate_cloning
-  # What repair leaves short is swapped to SLVT along its worst path, which
-  # moves no cell, up to 30% of cells against the limit of 32%.
-  swap_critical_to_slvt slow 10 4 30 $log
+  # What repair leaves short is swapped to SLVT along its worst path, up to 30%
+  # of cells against the limit of 32%. A swap after extraction cannot be written:
+  # extraction rewrites the wires it reads, and a database written after it read
+  # 13,173 router markers in sign-off. The swap therefore keeps 30 ps over the
+  # 18 ps by which the slice's global routes read optimistic at SS.
+  swap_critical_to_slvt slow 30 4 30 $log
   repair_timing -hold -hold_margin [expr {2 * $hold_margin}]
 
   # useful skew

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] route_timing.tcl]
-source [file join [file dirname [info script]] vt_swap.tcl]
 
 set corners {slow typical fast}
 open_routed 5_3_eco.odb $corners
@@ -10,16 +9,12 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
 # database, DEF and netlists
-proc write_final {} {
-  set results $::env(RESULTS_DIR)
-  global_connect
-  write_db $results/6_final.odb
-  write_def $results/6_final.def
-  set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
-  write_verilog -remove_cells $physical $results/6_final.v
-  write_verilog -include_pwr_gnd -remove_cells $physical $results/6_final_pg.v
-}
-write_final
+global_connect
+write_db $results/6_final.odb
+write_def $results/6_final.def
+set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
+write_verilog -remove_cells $physical $results/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $physical $results/6_final_pg.v
 
 # router markers and antennas
 # Both read the wires, so they come ahead of extraction.
@@ -51,21 +46,6 @@ foreach corner $corners {
   write_spef $results/6_final_$corner.spef
   read_spef -corner $corner $results/6_final_$corner.spef
 }
-
-# setup by threshold swap on extracted parasitics
-# The ECO repairs on global routes, which read up to 40 ps optimistic at SS. A
-# cell and its SLVT twin share footprint and pins, so a setup miss left after
-# extraction is swapped here without moving a cell or a wire, and the
-# extracted parasitics stay valid.
-set out [open $reports/6_final_swap.rpt w]
-if {[lindex [slack_summary slow max] 0] < 0} {
-  if {[swap_critical_to_slvt slow 3 4 30 $out] > 0} {
-    write_final
-  }
-} else {
-  puts $out "no setup miss at SS after extraction, no cell swapped"
-}
-close $out
 
 # timing at every corner
 write_slack_report $reports/6_final_slack.rpt $corners

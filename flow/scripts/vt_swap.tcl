@@ -87,3 +87,58 @@ proc swap_critical_to_slvt {scene margin_ps max_rounds max_share log} {
   puts $log [format "SLVT swap: %d cells, %.1f%% of %d cells SLVT" $total [expr {100.0 * $slvt / $cells}] $cells]
   return $total
 }
+
+# room for the swap
+# A standard cell in SLVT whose every output has at least min_slack_ps of setup
+# slack at every scene goes back to its LVT twin. Clock-network and unconstrained
+# pins have no finite slack and are left alone, as are registers and clock gates.
+# A path that this takes below the swap's margin gets its cells back from
+# swap_critical_to_slvt.
+proc slvt_twin_down {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)SL$} $master_name -> stem]} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${stem}L]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+
+proc slvt_recover {min_slack_ps log} {
+  set down {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match *_SL [$master getName]]
+        || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    set keep 0
+    set outputs 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      incr outputs
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack < $min_slack_ps || $slack > 1e6} {
+        set keep 1
+        break
+      }
+    }
+    if {!$keep && $outputs > 0} {
+      set twin [slvt_twin_down [$master getName]]
+      if {$twin ne ""} {
+        lappend down [list $cell $twin]
+      }
+    }
+  }
+  foreach pair $down {
+    replace_cell {*}$pair
+  }
+  lassign [slvt_share] slvt cells
+  puts $log [format "SLVT recovery: %d cells with %.0f ps of setup slack back to LVT, %.1f%% of %d cells SLVT" \
+    [llength $down] $min_slack_ps [expr {100.0 * $slvt / $cells}] $cells]
+  return [llength $down]
+}
