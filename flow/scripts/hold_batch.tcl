@@ -88,8 +88,7 @@ proc hold_batch_repair {hold_margin setup_margin rounds cell delay_fast delay_sl
           set net_name [[[$block findBTerm $name] getNet] getName]
           insert_buffer -net $net_name -buffer_cell $cell -location $location -buffer_name [hold_buffer_name]
         } else {
-          set net_name [get_full_name [get_nets -of_objects $pin]]
-          insert_buffer -net $net_name -load_pins [list $pin] -buffer_cell $cell -location $location \
+          insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location \
             -buffer_name [hold_buffer_name]
         }
         incr inserted

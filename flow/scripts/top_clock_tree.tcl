@@ -530,8 +530,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  # Only the clock pins (rclk, wclk, fab_clk, pc_clk) are read: each arrival reads
+  # the path tags, which print the flow mode's register-list exceptions, and the
+  # clock report took 22 minutes when it read every input pin of the slices.
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] ne "input" || ![string match *clk [get_property $pin lib_pin_name]]} {
       continue
     }
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {

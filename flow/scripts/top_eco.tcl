@@ -1,2 +1,3 @@
+set ::top_parasitics incremental
 source [file join [file dirname [info script]] top_repair.tcl]
 source [file join [file dirname [info script]] eco.tcl]

@@ -16,6 +16,15 @@ proc top_repair_option {args name default} {
   return $default
 }
 
+# The parasitics that a stage's repair reads: placement at the tree, global
+# routes at global route, and at the ECO those of the incremental global route
+# that is open around the edits. A swap leaves its nets waiting for parasitics,
+# and insert_buffer then refuses to start (EST-0104), so the first two are
+# estimated again after a swap.
+if {![info exists ::top_parasitics]} {
+  set ::top_parasitics placement
+}
+
 if {[info commands rsz_repair_timing] eq ""} {
   rename repair_timing rsz_repair_timing
   proc repair_timing {args} {
@@ -25,7 +34,10 @@ if {[info commands rsz_repair_timing] eq ""} {
       # Synthesis and the tree leave the top near 31% SLVT, so cells with ample
       # slack go back to LVT first.
       slvt_recover 250 stdout
-      swap_critical_to_slvt slow $margin 4 30 stdout
+      swap_critical_to_slvt slow $margin 8 30 stdout
+      if {$::top_parasitics ne "incremental"} {
+        estimate_parasitics -$::top_parasitics
+      }
     }
     if {"-hold" in $args} {
       set margin [top_repair_option $args -hold_margin 0]
