@@ -45,11 +45,17 @@ proc hold_batch_repair {hold_margin setup_margin rounds cell delay_fast delay_sl
     set endpoints 0
     set setup_bound 0
     set skipped 0
+    # Every setup slack is read before the first insertion, since each read
+    # after an insertion retimes the design.
+    set setup_of [dict create]
+    dict for {name entry} $short {
+      dict set setup_of $name [get_property [lindex $entry 0] slack_max]
+    }
     dict for {name entry} $short {
       lassign $entry pin slack
       set slack_ps [expr {$slack * 1e12}]
       set need [expr {int(ceil(($hold_margin - $slack_ps) / $delay_fast))}]
-      set setup [get_property $pin slack_max]
+      set setup [dict get $setup_of $name]
       if {![string is double -strict $setup] || $setup > 1e6} {
         set room $need
       } else {
