@@ -730,11 +730,12 @@ RTL freeze
 ----------
 
 The RTL is frozen as of commit d0ef163, its last change. The slice is built from that RTL to GDS
-(run: slice-route-2) and the top through its clock tree (run: top-cts-2). A later change needs a
-reason from a report, a review finding or a failing test, which is then given here beside it. Two
-reports already call for one: the slice's retire match misses setup at SS by 18.5 ps and needs a
-register between the retire FIFO's head and the generation compare (run: slice-route-2), and the
-throughput goal is missed by full-bucket replays (run: bench-workload).
+(runs: slice-route-2, slice-route-3). A later change needs a reason from a report, a review finding
+or a failing test, which is then given here beside it. The slice's retire match, which missed setup
+at SS by 18.5 ps in slice-route-2 and seemed to need a register stage, meets it by +138.5 ps once the
+ECO swaps its path to SLVT cells (run: slice-route-3), so no change was made for it. One report still
+calls for a change that is not made: the throughput goal is missed by full-bucket replays (run:
+bench-workload).
 
 The outlines at freeze follow from the slice's 53% utilization target and the slice row of the top.
 

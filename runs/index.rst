@@ -149,6 +149,16 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 0
      - 0 router markers
      - 3,905 um2 cells, hold buffers 7.12%, SLVT 20.5%
+   * - top-cts-3
+     - 72c1d2d
+     - clock tree, threshold swap and batched hold repair
+     - -68.7 (SS)
+     - -4.825
+     - not read
+     - +13.7 SS, +9.8 FF (placement parasitics)
+     - not run
+     - not run
+     - 12,660 um2 cells with taps, hold buffers 11.65%, SLVT 13.6%
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -161,7 +171,8 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - commands_per_cycle 5.19 to 6.40 by seed
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
-top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, bench-workload.rst. The project's own checks
+top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, top-cts-3.rst,
+bench-workload.rst. The project's own checks
 have records of their own: scan-shift-1.rst, fourstate-1.rst, flat-timing-1.rst, metrics-1.rst.
 Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png,
 slice-route-3.png (with wires).
