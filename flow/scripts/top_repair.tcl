@@ -44,20 +44,7 @@ if {[info commands rsz_repair_timing] eq ""} {
       utl::info FLW 96 "hold repair at the top in batches to $margin ps: repair_timing $args"
       # The chain length assumes 12 ps a BUFx2_R at FF and 24 ps at SS; a later
       # round adds what the first left short.
-      # estimate_parasitics -global_routing left the swapped cells' nets waiting
-      # (EST-0104 at global route), and only a placement estimate clears them,
-      # so a refusal is met by one and, at global route, by new route estimates.
-      if {[catch {hold_batch_repair $margin 10 4 BUFx2_ASAP7_75t_R 12 24 stdout} error]} {
-        if {![string match *EST-0104* $error]} {
-          error $error
-        }
-        utl::warn FLW 98 "hold batches refused ($error); parasitics estimated again"
-        estimate_parasitics -placement
-        if {$::top_parasitics eq "global_routing"} {
-          estimate_parasitics -global_routing
-        }
-        hold_batch_repair $margin 10 4 BUFx2_ASAP7_75t_R 12 24 stdout
-      }
+      hold_batch_repair $margin 10 4 BUFx2_ASAP7_75t_R 12 24 stdout
     }
   }
 }
