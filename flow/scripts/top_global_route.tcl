@@ -22,25 +22,16 @@ if {[info commands grt_global_route] eq ""} {
   }
 }
 
+# repair at global route
 # After the swap, estimate_parasitics -global_routing left the swapped cells'
-# nets waiting for parasitics, and insert_buffer refused to start (EST-0104).
-# A placement estimate clears them, as it did at the tree stage, so a refused
-# round of hold batches runs on placement parasitics, and the route estimates
-# are made again after it.
-if {[info commands hold_batch_repair_once] eq ""} {
-  rename hold_batch_repair hold_batch_repair_once
-  proc hold_batch_repair {args} {
-    if {[catch {hold_batch_repair_once {*}$args} result]} {
-      if {![string match *EST-0104* $result]} {
-        error $result
-      }
-      utl::warn FLW 98 "hold batches refused ($result); run on placement parasitics"
-      estimate_parasitics -placement
-      set result [hold_batch_repair_once {*}$args]
-      estimate_parasitics -global_routing
-    }
-    return $result
-  }
+# nets waiting for parasitics and insert_buffer refused to start (EST-0104); on
+# placement parasitics the batches put 6,433 more hold buffers in, and the
+# detailed placement that follows inside the incremental global route then
+# crashed in GlobalRouter::addDirtyNet on their nets. The top therefore leaves
+# setup and hold to the ECO on extracted parasitics, where the incremental
+# global route is open before any edit, and this stage repairs nothing.
+proc repair_timing {args} {
+  utl::info FLW 99 "repair at the top's global route left to the ECO: repair_timing $args"
 }
 
 source [file join [file dirname [info script]] global_route.tcl]
