@@ -159,6 +159,16 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - not run
      - not run
      - 12,660 um2 cells with taps, hold buffers 11.65%, SLVT 13.6%
+   * - top-route-1
+     - 3d4c954
+     - global route; detailed routing started
+     - -324.1 (SS, route estimates)
+     - -167.978
+     - not read
+     - -137.5 SS, -150.8 FF (route estimates, before the ECO)
+     - 532 (M4 283, M6 165, M2 77)
+     - not finished
+     - hold buffers 12.89%, SLVT 15.5%
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -172,7 +182,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
 top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, top-cts-3.rst,
-bench-workload.rst. The project's own checks
+top-route-1.rst, bench-workload.rst. The project's own checks
 have records of their own: scan-shift-1.rst, fourstate-1.rst, flat-timing-1.rst, metrics-1.rst.
 Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png,
-slice-route-3.png (with wires).
+slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in red).

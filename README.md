@@ -10,10 +10,11 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 ![The top placed, slices in a row along the south edge](runs/top-place.png)
 
-The design is **not signed off**, and its RTL is frozen (commit d0ef163; the specification, section RTL
-freeze). The slice is routed to GDS with one timing view per corner, and its whole sign-off run is
-OPEN on two items. The top has its planned fab_clk tree, but its hold repair had not finished when
-the runs stopped, so the top has no routing, GDS or whole sign-off run yet.
+The design is **not signed off**, and its RTL is frozen (commit d0ef163; the specification, section
+RTL freeze). The slice is routed to GDS with one timing view per corner; its whole sign-off run
+passed every check but one, and is open on static IR drop alone. The top has its planned fab_clk
+tree with setup and hold repair (top-cts-3) and is being routed; it has no GDS and no whole sign-off
+run yet (see below for the state each figure comes from).
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2, 53% utilization target), top 577.584 x
 208.44 um (120,391.6 um2, 2.77:1; a 3:1 outline leaves the hub too little strip, as the
@@ -21,9 +22,11 @@ specification's section RTL freeze explains).
 
 ## Targets and results
 
-Figures come from commits d0ef163 to c215b0f, and each names the run that gave it (records in
-runs/, table in runs/index.rst). Sign-off of the slice: `signoff run signoff/amx_slice.toml` at
-commit 7ba2627, SIGNOFF OPEN, 25 checks passed, open on slack and ir.
+Figures come from commits d0ef163 to 3d4c954 and each names the run that gave it (records in runs/,
+table in runs/index.rst). The whole build was repeated from synthesis on an empty machine at commits
+dcf75a1 to 3d4c954. Sign-off of the slice: `signoff run signoff/amx_slice.toml --record` on
+slice-route-3, 25 checks passed, failed on slack only because signoff/pending still listed the old
+setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-route-3.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,22 +37,25 @@ commit 7ba2627, SIGNOFF OPEN, 25 checks passed, open on slack and ir.
 | Top size | 32,000 cells locked, 48,000 accepted | 62,910 cells (missed) | synth-count-1 |
 | Line and branch coverage | 90% | passed at both levels, in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed below | signoff mutants |
-| Slice setup, SS / TT / FF, extracted | met | -18.5 ps (18 endpoints, missed) / +157.9 / +235.6 ps | slice-route-2, slice sign-off |
-| Slice hold, SS / TT / FF | met | +29.3 / +11.2 / +0.1 ps (sign-off: +4.3 ps) | slice-route-2 |
-| Slice router markers, DRC, LVS | none | 0 markers; drc and lvs passed | slice sign-off |
+| Slice setup, SS / TT / FF, extracted | met | +2.8 / +169.0 / +235.5 ps (sign-off 2.77 ps) | slice-route-3 |
+| Slice hold, SS / TT / FF | met | +29.1 / +11.4 / +0.2 ps (sign-off 4.2 ps) | slice-route-3 |
+| Slice router markers, DRC, LVS | none | 0 markers; drc and lvs passed | slice-route-3, slice sign-off |
 | Slice static IR drop | 1.0% | 1.21% VDD, 1.33% VSS (missed) | slice sign-off |
-| Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 248.8 ps, 38.9 ps | slice-route-2 |
-| pc_clk insertion and skew within the slice | 350 ps, 80 ps | 163.1 ps, 18.1 ps | slice-route-2 |
-| fab_clk insertion and skew across the hierarchy | 600 ps, 100 ps | 540.3 to 624.6 ps (missed by 24.6), 84.3 ps skew, before repair | top-cts-2 |
-| Slice hold-buffer area | 8% of cell area | 7.13% | slice-route-2 |
-| SLVT share | 32% of cells | slice 19.6%, top 25.7% (before repair) | slice-route-2, top-cts-2 |
-| Slice utilization | 53% | 52% placed, 59.1% routed (missed) | slice-place-3, metrics-1 |
+| Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 248.5 ps, 38.8 ps | slice-route-3 |
+| pc_clk insertion and skew within the slice | 350 ps, 80 ps | 163.3 ps, 18.1 ps | slice-route-3 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 538.6 to 656.3 ps, 117.7 ps skew (both missed) | top-cts-3 |
+| Slice hold-buffer area | 8% of cell area | 7.12% | slice-route-3, metrics |
+| Top hold-buffer area | 8% of cell area | 11.65% after the tree stage (missed) | top-cts-3 |
+| SLVT share | 32% of cells | slice 20.5%, top 13.6% after the tree stage | slice-route-3, top-cts-3 |
+| Slice utilization | 53% | 52% placed, 59.2% routed (missed) | slice-place-3, metrics |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-1 |
 | Top placed timing at SS, fab_clk | WNS no worse than -50 ps | +3.2 ps | top-place-3 |
+| Top setup and hold after the tree, SS / FF, placement parasitics | met | setup -68.7 ps (131 endpoints, missed), hold +13.7 / +9.8 ps | top-cts-3 |
+| Top global-route overflow | none | 532 (M4 283, M6 165, M2 77), in one strip | top-route-1 |
 | Scan shift through every chain | all chains | 8 of 8 slice, 72 of 72 top (placed databases) | scan-shift-1 |
 | Four-state simulation, control outputs after reset | no unknown | 42 of 42 known from reset release | fourstate-1 |
 | Flat timing across the hierarchy | met | not judged: the top has no routed database | flat-timing-1 |
-| Top setup, hold, routing, IR, DRC, LVS | met | not run | none |
+| Top setup, hold, routing, IR, DRC, LVS after routing | met | not run | none |
 
 ## What is closed and what is open
 
@@ -57,30 +63,38 @@ Closed: the specification and interface (doc/), the Murphi models (model/), the 
 at full size with all 40 SRAMs, now frozen, the testbench with its reference model, coverage and
 mutants at both levels, the constraints of both levels with a second SDC per level for the shift
 mode's scan ports, and the flow of the slice from synthesis to GDS: scan swap and stitch, its clock
-tree, global and detailed routing, a scripted ECO on the routed database, the GDS and a timing view
-per corner written in a session of its own from an SDC without driving cells. The top's power grid
-reaches M9 and its supplies are fed at bump pads on the M9 straps (flow/bump_sources.py writes
-signoff/amx_top.bumps.toml). The project's own checks (checks/) run with reject cases: scan shift
-through every chain, the four-state simulation (in CI), flat timing, and the metrics of hold buffers,
-SLVT share, utilization and channels.
+tree, global and detailed routing, a scripted ECO on the routed database that ends its setup repair
+with a threshold swap (flow/scripts/vt_swap.tcl), the GDS and a timing view per corner written in a
+session of its own from an SDC without driving cells. The slice meets setup and hold at every corner
+after extraction and passes every sign-off check except static IR drop. The top's power grid reaches
+M9 and its supplies are fed at bump pads on the M9 straps (flow/bump_sources.py writes
+signoff/amx_top.bumps.toml). The top's tree stage builds the planned trunk, H-tree and
+delay-matched branches and repairs setup by threshold swap and hold in batches
+(flow/scripts/top_repair.tcl, hold_batch.tcl), since repair_timing retimed the whole top for every
+move. The project's own checks (checks/) run with reject cases: scan shift through every chain, the
+four-state simulation (in CI), flat timing, and the metrics of hold buffers, SLVT share,
+utilization and channels.
 
 Open, each with its figure in signoff/pending:
 
-- the top's route, GDS and whole sign-off run, and with them flat timing, the top's hold-buffer and
-  SLVT figures, and the insertion and skew across the hierarchy after repair. The tree stage
-  (flow/scripts/top_clock_tree.tcl) builds the trunk, the H-tree and the delay-matched branches;
-  setup repair at the top took 0.2 to 0.4 s a move and did not finish its first endpoint in 20
-  minutes, so the top's stages now repair hold only (flow/scripts/top_repair.tcl), and that repair
-  (8,454 endpoints at -376.2 ps) had not finished when the runs stopped
-- the slice's retire match, -18.5 ps at SS, which needs a register stage (an RTL change after freeze)
+- the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing, the routed
+  top's hold-buffer and SLVT figures, and scan shift on the routed databases; detailed routing of the
+  top had not finished when this was written (run: top-route-1)
+- the top's setup after the tree, -68.7 ps at SS on 131 endpoints: the hub's gated branch reaches
+  its registers up to 129 ps after the ungated one, and the worst paths run from the one to the other
+- the top's hold buffers, 11.65% of its cell area against 8%: one chain a failing endpoint, most of
+  the shortfall from the same skew
+- fab_clk across the hierarchy: 656.3 ps against 600 ps and 117.7 ps of skew against 100 ps at SS;
+  the trunk and H-tree bring fab_clk to the slice pins at about 365 ps, over the plan's 300 ps
+  share, and the gated branch spreads 84 ps within itself
+- the top's global route leaves 532 overflows in a strip between the fourth port FIFO and the hub's
+  centre (runs/top-grt-congestion.png); the cause is not found
 - the slice's static drop, 1.21% and 1.33% against 1.0%, at an SRAM; the slice grid needs closer
-  straps there
-- fab_clk insertion across the hierarchy, 624.6 ps before repair against 600 ps: the trunk and
-  H-tree bring fab_clk to the slice pins at about 366 ps, over the plan's 300 ps share
+  straps there, which reruns the slice from its power grid and the top from its floorplan
 - throughput: 6.3415 against 6.4; the slices' two-way tables fill under linear streams and the replays
   starve them (runs/bench-workload.rst)
 - top size: 62,910 cells against 48,000 (runs/synth-count-1.rst)
-- slice utilization after routing, 59.1% against the 53% floorplan target, from the tree and hold
+- slice utilization after routing, 59.2% against the 53% floorplan target, from the tree and hold
   buffers
 - surviving mutants: the slice's link-ready and idle terms, its merged-at-slice acknowledge bit, which
   the top does not pass on, a generation clock-gate enable during link reset, reg_ack's fall time,
@@ -115,7 +129,8 @@ and on the synthesized top, and runs the four-state simulation and its reject ca
 installs what it needs and calls it.
 
 Flow targets: `make synth-slice`, `place-slice`, `cts-slice`, `route-slice`, `views-slice`,
-`synth-top`, `place-top`, `cts-top`, `route-top` (not yet run to its end), `fp-check`.
+`synth-top`, `place-top`, `cts-top`, `route-top` (not yet run to its end), `fp-check`. Each stage
+runs again when the content of its inputs changes (flow/run_stages.py).
 Own checks: `make scan-shift`, `fourstate`, `flat-timing`, `metrics`, each with a `-reject` target
 that must fail on a bad input. `make signoff` runs the whole sign-off of both levels; the top's fails
 today because it is not routed.
