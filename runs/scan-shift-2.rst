@@ -18,6 +18,6 @@ Result::
 
 The slice's chains keep the lengths of scan-shift-1 (648 and 650 on fab_clk, 286 on pc_clk) with no
 lockup latch and no inversion, and run four-state in Icarus, so no unknown reached a scan output. The
-top runs two-state in Verilator, where an unknown would show as a mismatch; none did. The hold buffers
-that the tree stage put in front of scan inputs did not break a chain. The reject cases of the check
+top runs two-state in Verilator, where an unknown would show as a mismatch; none did. With the hold
+buffers of the tree stage in the database, every chain still shifts. The reject cases of the check
 (``make scan-shift-reject``) were not repeated in this run; they were seen to fail in scan-shift-1.
