@@ -52,7 +52,7 @@ setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-
 | Top placed timing at SS, fab_clk | WNS no worse than -50 ps | +3.2 ps | top-place-3 |
 | Top setup and hold after the tree, SS / FF, placement parasitics | met | setup -68.7 ps (131 endpoints, missed), hold +13.7 / +9.8 ps | top-cts-3 |
 | Top global-route overflow | none | 532 (M4 283, M6 165, M2 77), in one strip | top-route-1 |
-| Scan shift through every chain | all chains | 8 of 8 slice, 72 of 72 top (placed databases) | scan-shift-1 |
+| Scan shift through every chain | all chains | 8 of 8 slice (routed), 72 of 72 top (after its tree stage) | scan-shift-2 |
 | Four-state simulation, control outputs after reset | no unknown | 42 of 42 known from reset release | fourstate-1 |
 | Flat timing across the hierarchy | met | not judged: the top has no routed database | flat-timing-1 |
 | Top setup, hold, routing, IR, DRC, LVS after routing | met | not run | none |
