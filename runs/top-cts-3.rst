@@ -69,9 +69,12 @@ Result
    repaired hold buffers   20228, 1474.6 um2, 11.65% of standard-cell area (limit 8%)
    repaired SLVT cells     14495, 13.6% of cells (limit 32%)
 
-(The cell counts include the tap cells, which the later stages' reports leave out.)
+(The cell counts include the tap cells, which the later stages' reports leave out. The stage's hold
+count matches names that begin with ``hold`` and so misses the 1,500 buffers that insert_buffer named
+inside a module; ``checks/metrics.py`` on this database counts all 21,728, 1,584.0 um2, 12.92% of the
+standard-cell area without taps, against 8%.)
 
-Hold is met at both corners, but with 11.65% of the cell area in hold buffers against 8%: each failing
+Hold is met at both corners, but with 12.92% of the cell area in hold buffers against 8%: each failing
 endpoint got a chain of its own, where repair_timing would share a buffer at a driver, and most of the
 shortfall comes from the skew between the hub's gated and ungated branches. Setup, -4.7 ps after the
 swap, read -68.7 ps after the hold buffers and the detailed placement that followed. The worst path

@@ -45,8 +45,8 @@ setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 163.3 ps, 18.1 ps | slice-route-3 |
 | fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 538.6 to 656.3 ps, 117.7 ps skew (both missed) | top-cts-3 |
 | Slice hold-buffer area | 8% of cell area | 7.12% | slice-route-3, metrics |
-| Top hold-buffer area | 8% of cell area | 11.65% after the tree stage (missed) | top-cts-3 |
-| SLVT share | 32% of cells | slice 20.5%, top 13.6% after the tree stage | slice-route-3, top-cts-3 |
+| Top hold-buffer area | 8% of cell area | 12.92% after the tree stage (missed) | top-cts-3, metrics |
+| SLVT share | 32% of cells | slice 20.5%, top 15.5% after the tree stage | slice-route-3, top-cts-3, metrics |
 | Slice utilization | 53% | 52% placed, 59.2% routed (missed) | slice-place-3, metrics |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-1 |
 | Top placed timing at SS, fab_clk | WNS no worse than -50 ps | +3.2 ps | top-place-3 |
@@ -82,7 +82,7 @@ Open, each with its figure in signoff/pending:
   top had not finished when this was written (run: top-route-1)
 - the top's setup after the tree, -68.7 ps at SS on 131 endpoints: the hub's gated branch reaches
   its registers up to 129 ps after the ungated one, and the worst paths run from the one to the other
-- the top's hold buffers, 11.65% of its cell area against 8%: one chain a failing endpoint, most of
+- the top's hold buffers, 12.92% of its cell area against 8%: one chain a failing endpoint, most of
   the shortfall from the same skew
 - fab_clk across the hierarchy: 656.3 ps against 600 ps and 117.7 ps of skew against 100 ps at SS;
   the trunk and H-tree bring fab_clk to the slice pins at about 365 ps, over the plan's 300 ps
