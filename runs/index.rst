@@ -158,7 +158,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - +13.7 SS, +9.8 FF (placement parasitics)
      - not run
      - not run
-     - 12,660 um2 cells with taps, hold buffers 11.65%, SLVT 13.6%
+     - 12,264 um2 standard cells without taps, hold buffers 12.92%, SLVT 15.5% (make metrics)
    * - top-route-1
      - 3d4c954
      - global route; detailed routing started
