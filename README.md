@@ -10,6 +10,10 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 ![The top placed, slices in a row along the south edge](runs/top-place.png)
 
+The routed slice, with its wires on M2 to M6 (slice-route-3):
+
+<img src="runs/slice-route-3.png" alt="The routed slice" width="240">
+
 The design is **not signed off**, and its RTL is frozen (commit d0ef163; the specification, section
 RTL freeze). The slice is routed to GDS with one timing view per corner; its whole sign-off run
 passed every check but one, and is open on static IR drop alone. The top has its planned fab_clk
