@@ -3,7 +3,8 @@ top-route-1: the top's global route and detailed routing
 
 Flow: top-cts-3's database (``4_cts.odb``), then ``make route-top TOP_CORES=8`` at commit 3d4c954:
 the stage ``global_route`` (flow/scripts/top_global_route.tcl around global_route.tcl), then
-``detail_route``. Eight threads.
+``detail_route``. Eight threads. The run was still in detailed routing when this record was written;
+the ECO, final and GDS stages had not started.
 
 Global route
 ------------
@@ -56,3 +57,18 @@ Against top-cts-3 (setup -68.7 ps, hold +13.7 and +9.8 ps on placement parasitic
 estimates move both setup and hold by more than 100 ps. The tree stage times clock wires on M5
 (``set_wire_rc -clock -layer M5``), while the routed clock nets here take the layers the router gives
 them, so the clock arrivals themselves are likely to have moved; that was not measured in this run.
+
+Detailed routing
+----------------
+
+Violations after each of the router's iterations (detail_route.log), the stage started at 17:55::
+
+   iteration 0   52,291   (19 min; M2 end-of-line keep-out 15,111, shorts on M2 5,048)
+   iteration 1   12,579
+   iteration 2   10,990
+   iteration 3      694
+   iteration 4       90
+   iteration 5       59
+   iteration 6       58   (about 19:15; later iterations took 3 to 4 minutes each, mostly on one thread)
+
+Where the last 58 lie was not read before this record was written.
