@@ -70,5 +70,7 @@ Violations after each of the router's iterations (detail_route.log), the stage s
    iteration 4       90
    iteration 5       59
    iteration 6       58   (about 19:15; later iterations took 3 to 4 minutes each, mostly on one thread)
+   iterations 7-14   16 at its lowest
+   iteration 15       6   (about 19:38, when this record was written; the router went on)
 
-Where the last 58 lie was not read before this record was written.
+Where the last violations lie was not read before this record was written.
