@@ -161,13 +161,13 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 12,264 um2 standard cells without taps, hold buffers 12.92%, SLVT 15.5% (make metrics)
    * - top-route-1
      - 3d4c954
-     - global route; detailed routing at 6 violations, unfinished
+     - global route; detailed routing at 1 violation, unfinished
      - -324.1 (SS, route estimates)
      - -167.978
      - not read
      - -137.5 SS, -150.8 FF (route estimates, before the ECO)
      - 532 (M4 283, M6 165, M2 77)
-     - 6 after iteration 15, unfinished
+     - 1 after iteration 42, unfinished
      - hold buffers 12.89%, SLVT 15.5%
    * - bench-workload
      - 0813a78 to d0ef163

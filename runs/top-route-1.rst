@@ -71,6 +71,7 @@ Violations after each of the router's iterations (detail_route.log), the stage s
    iteration 5       59
    iteration 6       58   (about 19:15; later iterations took 3 to 4 minutes each, mostly on one thread)
    iterations 7-14   16 at its lowest
-   iteration 15       6   (about 19:38, when this record was written; the router went on)
+   iteration 15       6   (about 19:38)
+   iterations 31-42   1   (19:54, when this record was written; the router went on towards its limit of 64)
 
 Where the last violations lie was not read before this record was written.

@@ -18,7 +18,7 @@ The design is **not signed off**, and its RTL is frozen (commit d0ef163; the spe
 RTL freeze). The slice is routed to GDS with one timing view per corner; its whole sign-off run
 passed every check but one, and is open on static IR drop alone. The top has its planned fab_clk
 tree with setup and hold repair (top-cts-3) and a global route, and its detailed routing was down to
-6 violations after sixteen iterations and still running when this was written (top-route-1); it has
+1 violation after 42 iterations and still running when this was written (top-route-1); it has
 no GDS and no whole sign-off run yet.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2, 53% utilization target), top 577.584 x
@@ -60,7 +60,7 @@ setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-
 | Scan shift through every chain | all chains | 8 of 8 slice (routed), 72 of 72 top (after its tree stage) | scan-shift-2 |
 | Four-state simulation, control outputs after reset | no unknown | 42 of 42 known from reset release | fourstate-1 |
 | Flat timing across the hierarchy | met | not judged: the top has no routed database | flat-timing-1 |
-| Top detailed routing | no violations | 6 after sixteen iterations, still running | top-route-1 |
+| Top detailed routing | no violations | 1 after 42 iterations, still running | top-route-1 |
 | Top setup, hold, IR, DRC, LVS after routing | met | not run | none |
 
 ## What is closed and what is open
@@ -85,7 +85,7 @@ Open, each with its figure in signoff/pending:
 
 - the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing, the routed
   top's hold-buffer and SLVT figures, and scan shift on the routed top; detailed routing of the top
-  was at 6 violations after sixteen iterations when this was written (run: top-route-1)
+  was at 1 violation after 42 iterations when this was written (run: top-route-1)
 - the top's setup after the tree, -68.7 ps at SS on 131 endpoints: the hub's gated branch reaches
   its registers up to 129 ps after the ungated one, and the worst paths run from the one to the other
 - the top's hold buffers, 12.92% of its cell area against 8%: one chain a failing endpoint, most of
