@@ -39,7 +39,7 @@ STAGES = {
         ("detail_place", "detail_place.tcl", "3_place.odb"),
         ("cts", "top_clock_tree.tcl", "4_cts.odb"),
         ("global_route", "top_global_route.tcl", "5_1_grt.odb"),
-        ("detail_route", "detail_route.tcl", "5_2_route.odb"),
+        ("detail_route", "top_detail_route.tcl", "5_2_route.odb"),
         ("eco", "top_eco.tcl", "5_3_eco.odb"),
         ("final", "final.tcl", "6_final.odb"),
     ],
