@@ -74,6 +74,7 @@ TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=build/flo
 route-top: views-slice
 	$(TOP_FLOW) final "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 	test $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.def || $(TOP_ORFS) do-gds
+	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/6_final.def build/flow/amx_top_route.png $(TOP_IMAGE_LEFS) --wires
 
 fp-check: place-slice
 	$(FP_CHECK) --db $(FP_CHECK_DB)
