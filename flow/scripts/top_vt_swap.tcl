@@ -76,6 +76,17 @@ proc top_swap_critical_to_slvt {scene margin_ps max_rounds max_share log} {
 proc top_swap_after_source {command code result op} {
   if {[file tail [lindex $command end]] eq "vt_swap.tcl"} {
     proc ::swap_critical_to_slvt {scene margin_ps max_rounds max_share log} {
+      # The top's repair_timing wrapper (top_repair.tcl) swaps with stdout as its
+      # log. eco.tcl's own swap after it, with the ECO's report as log and a 30 ps
+      # margin, crashed twice in sta::Properties::getProperty on a path pin with
+      # either version of the walk (top-route-2, not diagnosed further); the
+      # wrapper's eight rounds had stalled at the same worst slack for five
+      # rounds by then, so at the top that second swap is left out.
+      if {$log ne "stdout"} {
+        puts $log "SLVT swap at $margin_ps ps left out at the top; the repair's swap ran before it"
+        utl::info FLW 93 "second SLVT swap at $margin_ps ps left out at the top"
+        return 0
+      }
       return [top_swap_critical_to_slvt $scene $margin_ps $max_rounds $max_share $log]
     }
     utl::info FLW 94 "swap_critical_to_slvt is the top's, which swaps after each round's walk"
