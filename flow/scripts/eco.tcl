@@ -111,9 +111,16 @@ if {!$eco_needed && ![timing_missed $corners $hold_margin]} {
   # useful skew
   # An endpoint that repair leaves short takes a later clock from a buffer on its
   # own clock pin, where every path launched from that register has the room.
+  # A level that sets ::eco_useful_skew to 0 leaves this step out.
   set skewed 0
-  foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 20 \
-      -endpoint_path_count 1 -slack_max 10] {
+  set skew_ends {}
+  if {![info exists ::eco_useful_skew] || $::eco_useful_skew} {
+    set skew_ends [find_timing_paths -scenes slow -path_delay max -group_path_count 20 \
+      -endpoint_path_count 1 -slack_max 10]
+  } else {
+    puts $log "useful skew left out at this level"
+  }
+  foreach path_end $skew_ends {
     set inst [get_cells -of_objects [$path_end pin]]
     if {![string match SDFH* [get_property $inst ref_name]]} {
       continue
