@@ -76,6 +76,22 @@ route-top: views-slice
 	test $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.def || $(TOP_ORFS) do-gds
 	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/6_final.def build/flow/amx_top_route.png $(TOP_IMAGE_LEFS) --wires
 
+# The top's final stage and GDS on its routed database before the ECO, in a work
+# folder of its own, so that a whole sign-off run can judge the routed top while the
+# ECO is still running: signoff run signoff/amx_top.toml -D top_run=amx_top_preeco
+TOP_PREECO = build/flow/amx_top_preeco
+TOP_PREECO_RESULTS = $(TOP_PREECO)/results/asap7/amx_top/base
+TOP_PREECO_REPORTS = $(TOP_PREECO)/reports/asap7/amx_top/base
+final-top-preeco:
+	mkdir -p $(TOP_PREECO_RESULTS) $(TOP_PREECO_REPORTS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_PREECO_RESULTS)/5_3_eco.odb
+	cp $(TOP_RESULTS)/1_2_yosys_linked.v $(TOP_PREECO_RESULTS)/
+	cp build/flow/amx_top/reports/asap7/amx_top/base/5_2_route_drc.rpt $(TOP_PREECO_REPORTS)/
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=final
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) \
+	  "ADDITIONAL_LEFS=$(TOP_GDS_LEFS)" ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
+
 fp-check: place-slice
 	$(FP_CHECK) --db $(FP_CHECK_DB)
 

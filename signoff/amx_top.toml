@@ -1,10 +1,15 @@
 include = ["signoff/amx_top.limits.toml", "signoff/amx_top.bumps.toml"]
 design = "designs/amx_top.json"
 
+# the flow's work folder under build/flow: amx_top, or amx_top_preeco for the
+# routed database before its ECO (make final-top-preeco)
+[vars]
+top_run = "amx_top"
+
 [files]
-synth = "build/flow/amx_top/results/asap7/amx_top/base/1_2_yosys_linked.v"
-odb = "build/flow/amx_top/results/asap7/amx_top/base/6_final.odb"
-gds = "build/flow/amx_top/results/asap7/amx_top/base/6_final.gds"
+synth = "build/flow/$top_run/results/asap7/amx_top/base/1_2_yosys_linked.v"
+odb = "build/flow/$top_run/results/asap7/amx_top/base/6_final.odb"
+gds = "build/flow/$top_run/results/asap7/amx_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
