@@ -74,7 +74,7 @@ TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=build/flo
 route-top: views-slice
 	$(TOP_FLOW) final "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
 	test $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.def || $(TOP_ORFS) do-gds
-	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/6_final.def build/flow/amx_top_route.png $(TOP_IMAGE_LEFS) --wires
+	$(PYTHON_EXE) flow/layout_image.py $(TOP_RESULTS)/6_final.def build/flow/amx_top_route.png $(TOP_IMAGE_LEFS) --layers M2,M3,M4,M5,M6,M7 --no-outline --width 2400
 
 # The top's final stage and GDS on its routed database before the ECO, in a work
 # folder of its own, so that a whole sign-off run can judge the routed top while the

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--wires", action="store_true", help="show the routing layers M2 to M7 too")
+    parser.add_argument("--layers", help="routing layers to show, e.g. M6,M7; at a top's scale M2 to M7 fill the picture")
+    parser.add_argument("--no-outline", action="store_true", help="leave the cell outlines out, which fill a top's core")
     parser.add_argument("--markers", help="a router or congestion report, whose boxes are drawn in red")
     args = parser.parse_args()
 
@@ -30,6 +32,10 @@ def main():
     shown = {"OUTLINE", "PLACEMENT_BLK", "M4.PIN", "M5.PIN"}
     if args.wires:
         shown |= {f"M{n}" for n in range(2, 8)}
+    if args.layers:
+        shown |= set(args.layers.split(","))
+    if args.no_outline:
+        shown.discard("OUTLINE")
     for layer in view.each_layer():
         layer.visible = layer.source_name in shown
 
