@@ -169,6 +169,16 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 532 (M4 283, M6 165, M2 77)
      - 1 after iteration 42, unfinished
      - hold buffers 12.89%, SLVT 15.5%
+   * - top-route-2
+     - 374a804 to 1590c95
+     - detailed route, final stage and GDS before the ECO; ECO stopped (DRT-1231)
+     - -283.0 (SS, extracted)
+     - -164.188
+     - +308.0 (SS, to the link outputs)
+     - -202.4 SS, -170.3 TT, -159.5 FF (no hold repair after routing)
+     - 532, as top-route-1 (global route kept)
+     - 1 short on M6 after 20 iterations
+     - 12,290 um2 standard cells, hold buffers 12.89%, SLVT 15.5% (metrics-2)
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -182,7 +192,9 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
 top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, top-cts-3.rst,
-top-route-1.rst, bench-workload.rst. The project's own checks
-have records of their own: scan-shift-1.rst, fourstate-1.rst, flat-timing-1.rst, metrics-1.rst.
+top-route-1.rst, top-route-2.rst, bench-workload.rst. The project's own checks
+have records of their own: scan-shift-1.rst, scan-shift-2.rst, scan-shift-3.rst, fourstate-1.rst,
+flat-timing-1.rst, flat-timing-2.rst, metrics-1.rst, metrics-2.rst.
 Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png,
-slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in red).
+slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in red), top-route-2.png
+(the routed top before its ECO, wires on M2 to M7).
