@@ -140,6 +140,17 @@ the README's table and in signoff/pending. Worst path of each mode, corner and c
 
 SIGNOFF_SUMMARY
 
+Static drop at the port FIFOs
+-----------------------------
+
+Sign-off's drop analysis puts the worst VDD drop (8.49%, 59.4 mV) inside the first port FIFO and the
+worst VSS drop (6.14%) inside the third. Read from the routed database, the supply shapes over the
+first FIFO (6.08 um wide) are, for VDD, one M5 strap with 11 V4 cuts to the FIFO's M4 pins, four
+M5-M6 via arrays and M6, and no M7, M8 or M9; for VSS an M7, M8 and M9 stack as well. The top's grid
+(flow/scripts/top_pdn.tcl) gives the FIFOs only an M4-M5 connection, and the M5 straps' 5.4 um pitch
+puts one VDD strap over a FIFO. A macro grid with straps of its own over the FIFOs is the likely fix;
+it was not tried.
+
 Review 11: the congestion strip
 -------------------------------
 
