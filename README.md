@@ -64,6 +64,7 @@ setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-
 | Top setup, extracted, SS | met | -283.0 ps, 2078 endpoints (missed) | top-route-2, top sign-off |
 | Top hold, extracted, SS / TT / FF | met | func -73.0 / -86.6 / -102.9 ps, shift -619.7 ps at SS (missed; no ECO) | top-route-2, top sign-off |
 | Top slew and capacitance | Liberty limits | 622 pins over 320 ps at SS, 3 over 46.08 fF (missed) | top sign-off |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps | 151.3 ps at SS, 221.4 ps slew at TT on 216 pins (missed) | top sign-off |
 | Top static IR drop | 2.0% | 8.49% VDD, 6.14% VSS at the north-edge port FIFOs (missed) | top sign-off |
 | Top LVS | clean | 1 short (the router's marker) | top sign-off |
 | Scan shift through every chain | all chains | 8 of 8 slice, 72 of 72 top, both routed | scan-shift-3 |
