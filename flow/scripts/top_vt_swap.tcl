@@ -79,9 +79,10 @@ proc top_swap_after_source {command code result op} {
       # The top's repair_timing wrapper (top_repair.tcl) swaps with stdout as its
       # log. eco.tcl's own swap after it, with the ECO's report as log and a 30 ps
       # margin, crashed twice in sta::Properties::getProperty on a path pin with
-      # either version of the walk (top-route-2, not diagnosed further); the
-      # wrapper's eight rounds had stalled at the same worst slack for five
-      # rounds by then, so at the top that second swap is left out.
+      # either version of the walk, and a session with no swap at all crashed
+      # the same way reading path pins (top-route-2); the wrapper's eight rounds
+      # had stalled at the same worst slack for five rounds by then, so at the
+      # top that second swap is left out.
       if {$log ne "stdout"} {
         puts $log "SLVT swap at $margin_ps ps left out at the top; the repair's swap ran before it"
         utl::info FLW 93 "second SLVT swap at $margin_ps ps left out at the top"
