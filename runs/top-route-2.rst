@@ -142,7 +142,31 @@ the README's table and in signoff/pending. Worst path of each mode, corner and c
    shift FF setup    +231.9  path      fab_rst_n -> u_fab_reset_sync/meta$_DFF_P_
    shift FF hold     -485.5  scan_clk  u_cfg_bridge/request_addr[13]$_DFFE_PP_ -> u_cfg_bridge/acc_addr[13]$_DFFE_PP_
 
-SIGNOFF_SUMMARY
+The run took 74 minutes on six cores (drc 4,188 s on 244 of the die's 1,218 windows, mutants 3,823 s).
+Its verdict::
+
+   SIGNOFF FAIL amx_top (not signed off): 5 passed; failed: gatesim, equiv, rtl, structure, crossings,
+   placement, macros, grid, antenna, power, drc, corners, parasitics, sdc, constrained, exceptions;
+   open: size, routing, ir, lvs, slack, clocks, electrical, levels, goals, record
+
+Every check under "failed" failed on one item only, the stale signoff/pending row that this run showed
+to be no longer needed ("nothing fails under the pending row ...: remove the row"); all their other
+items passed, and the rows were removed afterwards. The run was not repeated without them. The open
+checks, each with its figure in signoff/pending:
+
+   size         57,478 cells against 48,000
+   routing      1 short on M6 (net39141 to u_column[3].u_port/read_addr[2], 228.732 198.352 um)
+   lvs          the same short
+   ir           8.49% on VDD, 6.14% on VSS against 2%
+   slack        setup -283.0 ps at SS; hold func -73.0 / -86.6 / -102.9 ps, shift -619.7 ps
+   clocks       port-register fab_clk spread 151.3 ps at SS against 50; clock slew 221.4 ps at TT
+   electrical   622 pins over the 320 ps slew limit at SS, 3 over 46.08 fF
+   levels       the slice's own run is open on ir
+   goals        bench commands per cycle 6.3415 against 6.4
+   record       no amx_top row in runs/signoff.csv (this run was not recorded)
+
+Mutants at the top: 2 of 2 items passed; the survivors it lists are the cfg bridge's ``!answer_seen``
+stuck at 1 (reg_ack) and a slice's ``retire_frees`` stuck at 0, both already listed in the README.
 
 Static drop at the port FIFOs
 -----------------------------

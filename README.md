@@ -34,7 +34,10 @@ Figures come from commits d0ef163 to 1590c95 and each names the run that gave it
 table in runs/index.rst). The whole build was repeated from synthesis on an empty machine at commits
 dcf75a1 to 3d4c954; the top's routing, final stage and sign-off ran at 374a804 to 1590c95. Sign-off of the slice: `signoff run signoff/amx_slice.toml --record` on
 slice-route-3, 25 checks passed, failed on slack only because signoff/pending still listed the old
-setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-route-3.rst).
+setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-route-3.rst). Sign-off of the
+top: `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco` on the routed top before its ECO
+(top-route-2), SIGNOFF FAIL: sixteen checks failed only on pending rows that the run showed stale (since
+removed), and size, routing, ir, lvs, slack, clocks, electrical, levels, goals and record are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,7 +69,7 @@ setup miss, open on ir; with that row removed `--only slack` passed (runs/slice-
 | Top slew and capacitance | Liberty limits | 622 pins over 320 ps at SS, 3 over 46.08 fF (missed) | top sign-off |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps | 151.3 ps at SS, 221.4 ps slew at TT on 216 pins (missed) | top sign-off |
 | Top static IR drop | 2.0% | 8.49% VDD, 6.14% VSS at the north-edge port FIFOs (missed) | top sign-off |
-| Top LVS | clean | 1 short (the router's marker) | top sign-off |
+| Top LVS and routing | clean | 1 short on M6 (the router's marker); drc passed on 244 of 1,218 windows | top sign-off |
 | Scan shift through every chain | all chains | 8 of 8 slice, 72 of 72 top, both routed | scan-shift-3 |
 | Four-state simulation, control outputs after reset | no unknown | 42 of 42 known from reset release | fourstate-1 |
 | Flat timing across the hierarchy, SS | met | setup -414.2 ps, hold -73.0 ps; shift hold -617.3 ps (missed) | flat-timing-2 |
