@@ -70,16 +70,17 @@ The ECO stage did not finish in this run; three attempts stopped:
 1. Signal 11 in ``sta::Properties::getProperty`` on a path pin, right after the repair's threshold
    swap (eight rounds at SS, -283.0 to -242.3 ps, 4,164 cells, SLVT 15.4% to 19.8%) and inside
    eco.tcl's second swap at a 30 ps margin. This was first taken for the swap walking paths through
-   cells that it had already swapped (replace_cell renews their pins), and
-   flow/scripts/top_vt_swap.tcl now walks a round's paths before it swaps; on a copy of the slice's
-   routed database it swapped the same 119 cells as vt_swap.tcl.
+   cells that it had already swapped (replace_cell renews their pins), and for the second attempt the
+   top's swap walked a round's paths before it swapped; on a copy of the slice's routed database that
+   version swapped the same 119 cells as vt_swap.tcl.
 2. The same crash at the same place with the same figures, so the walk was not its cause. At the top
    the second swap is now left out: the repair's swap had not moved the worst slack in its last five
    rounds. Afterwards the crash was reproduced on the routed database with no swap at all: a session
    that only reads 5_2_route.odb with its SPEF at both corners, finds the 2,182 endpoints under 10 ps at
    SS and calls ``get_property $pin is_clock`` on each pin of their paths crashed the same way before
    its 200th path. The fault lies in reading path pins in a session of this size, not in the swap;
-   which path or pin triggers it was not found.
+   which path or pin triggers it was not found. The rewritten walk was therefore dropped again, and
+   flow/scripts/top_vt_swap.tcl now only leaves eco.tcl's second swap out at the top.
 3. The hold batches then put in 6,970 BUFx2_R (rounds of 2,561, 648, 150 and 90 endpoints under
    10 ps; 40 limited by setup), and eco.tcl's useful-skew step stopped on ``invalid command name
    "NULL"``: it looks each register up in the database by its timing name, which fails for the top's
