@@ -517,7 +517,8 @@ reset.
      - sch_link_up[i] falls, sch_rtr_ready[i] is low, credits are ignored. The link comes up after
        release with 16 credits and sequence number 0. The other links run on. sch_link_up rises only
        after both ends of the link are out of reset, and no earlier than the third pc_clk edge after
-       the fab_clk end leaves reset.
+       the fab_clk end leaves reset, which is the first fab_clk edge at which its flops run (the
+       third with both raw resets high).
      - SLICE_i counter 2 grows by the outstanding count. STATUS shows link i down.
    * - cfg_rst_n
      - Not affected.

@@ -93,6 +93,8 @@ package amx_scheduler_pkg;
     bit hold_retires;
     bit hold_reads;
     bit shuffle;
+    longint release_edge;
+    logic [35:0] release_target;
 
     function new(int number);
       link = number;
@@ -108,6 +110,7 @@ package amx_scheduler_pkg;
       hold_retires = 0;
       hold_reads = 0;
       shuffle = 0;
+      release_edge = 0;
       clear();
     endfunction
 
@@ -270,6 +273,10 @@ package amx_scheduler_pkg;
       int seen;
       if (!up)
         return null;
+      if (release_edge != 0 && cycle >= release_edge) begin
+        release_address(release_target);
+        release_edge = 0;
+      end
       if (offered != null)
         return offered;
       if (hold_retires && !hold_reads) begin
@@ -353,6 +360,12 @@ package amx_scheduler_pkg;
       foreach (outstanding[i])
         if (outstanding[i].addr == addr)
           outstanding[i].released = 1;
+    endfunction
+
+    // the release waits for the pc clock edge given, which ties the retire's timing to this link's clock
+    function void release_address_at(logic [35:0] addr, longint edge_index);
+      release_target = addr;
+      release_edge = edge_index;
     endfunction
 
     function bit quiet();

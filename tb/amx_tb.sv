@@ -67,6 +67,7 @@ module amx_tb;
   bit judging;
   longint fab_cycle;
   longint pc_cycle[NUM_SLICES];
+  realtime pc_rise[NUM_SLICES];
   longint last_progress_cycle;
 
   amx_ref_model model;
@@ -115,9 +116,10 @@ module amx_tb;
   end
 
   // link-up order
-  // The fab end of a link leaves reset at the second fab clock edge with both of its raw resets high.
-  // Its release then passes a synchronizer of two pc clock flops before the sch_link_up flop can take
-  // it, so sch_link_up may first be high after the third pc clock edge that follows.
+  // The fab end's flops first run at the third fab clock edge with both raw resets high, two edges
+  // after its reset synchronizer, and that edge launches its report of the release. The report passes
+  // two pc clock synchronizer flops before the sch_link_up flop takes it, so sch_link_up may first be
+  // high after the third pc clock edge that follows.
   int fab_edges_released[NUM_SLICES];
   realtime fab_end_release[NUM_SLICES];
 
@@ -126,7 +128,7 @@ module amx_tb;
     for (int i = 0; i < NUM_SLICES; i++)
       if (!fab_rst_n || !pc_rst_n[i])
         fab_edges_released[i] = 0;
-      else if (fab_edges_released[i] < 2) begin
+      else if (fab_edges_released[i] < 3) begin
         fab_edges_released[i]++;
         fab_end_release[i] = $realtime;
       end
@@ -147,7 +149,6 @@ module amx_tb;
     longint edge_index;
     amx_link_command command;
     amx_link_command retire;
-    realtime rise_time;
     int pc_edges_after;
     bit was_up;
 
@@ -158,7 +159,6 @@ module amx_tb;
       rtr_valid = 1'b0;
       rtr_data = '0;
       reset_cycles = 0;
-      rise_time = 0.0;
       pc_edges_after = 0;
       was_up = 0;
       #(0.11 + 0.137 * i);
@@ -174,14 +174,14 @@ module amx_tb;
 
     always @(posedge tick) begin
       pc_cycle[i]++;
-      rise_time = $realtime;
+      pc_rise[i] = $realtime;
     end
 
     always @(negedge tick) begin
       edge_index = pc_cycle[i] + 1;
-      if (fab_edges_released[i] < 2)
+      if (fab_edges_released[i] < 3)
         pc_edges_after = 0;
-      else if (pc_edges_after < 3 && rise_time > fab_end_release[i])
+      else if (pc_edges_after < 3 && pc_rise[i] > fab_end_release[i])
         pc_edges_after++;
       if (judging && sch_link_up[i] === 1'b1 && !was_up && pc_edges_after < 3)
         bench_fail($sformatf("link %0d: sch_link_up rose %0d pc clock edges after the fab end left reset, at least 3 expected",
@@ -525,6 +525,7 @@ module amx_tb;
   task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error, output bit done);
     int waited;
+    bit reset_seen;
     done = 0;
     rdata = '0;
     error = 0;
@@ -551,14 +552,22 @@ module amx_tb;
     error = reg_error;
     reg_req = 1'b0;
     waited = 0;
+    reset_seen = 0;
     while (reg_ack !== 1'b0) begin
       @(negedge cfg_tick);
       waited++;
+      reset_seen |= !fab_rst_n || !cfg_rst_n;
       if (waited > 40) begin
         bench_fail($sformatf("register access to %03h: reg_ack did not fall within 40 cfg_clk cycles", addr));
         return;
       end
     end
+
+    // the fab side closes the access only once reg_ack is up, and the close comes back through two
+    // cfg_clk synchronizer flops, so reg_ack outlasts the first cfg_clk edge after reg_req falls
+    if (waited < 2 && !reset_seen)
+      bench_fail($sformatf("register access to %03h: reg_ack fell at the first cfg_clk edge after reg_req, before the fab side closed the access",
+                           addr));
     done = 1;
   endtask
 
@@ -631,6 +640,23 @@ module amx_tb;
     pc_rst_n[slice] = 1'b1;
   endtask
 
+  // release 0.1 ns ahead of a pc clock edge and at least 0.6 ns ahead of the next fab clock edge, which
+  // lets the pc end leave reset before the fab end
+  task automatic pulse_pc_reset_ahead(int slice, int cycles);
+    real phase;
+    @(negedge pc_tick[slice]);
+    pc_rst_n[slice] = 1'b0;
+    model.link_reset(slice, fab_cycle);
+    repeat (cycles) @(negedge pc_tick[slice]);
+    do begin
+      @(posedge pc_tick[slice]);
+      phase = ($realtime + 1.15) / period_ns - 0.5;
+      phase -= $floor(phase);
+    end while (phase > 0.4);
+    #1.15;
+    pc_rst_n[slice] = 1'b1;
+  endtask
+
   task automatic wait_link_up(int slice, int limit, string what);
     int waited;
     waited = 0;
@@ -665,6 +691,7 @@ module amx_tb;
     for (int i = 0; i < NUM_SLICES; i++) begin
       links[i] = new(i);
       pc_cycle[i] = 0;
+      pc_rise[i] = 0.0;
       link_commands[i] = 0;
       window_start[i] = 64'h7fff_ffff_ffff_0000;
       window_count[i] = 0;

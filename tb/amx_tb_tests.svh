@@ -101,6 +101,36 @@ task automatic wait_all_at_limit(int limit);
   end
 endtask
 
+// one command per slice while the slice is at its outstanding limit
+// It is let through by the retire of the command to freed, at the given pc clock edge after it
+// starts, or with oldest set by the oldest held retire at once.
+task automatic limit_round(logic [35:0] addr[NUM_SLICES], bit write, int kind, logic [35:0] freed[NUM_SLICES],
+                           bit oldest, int edges, int shift);
+  bit started[NUM_SLICES];
+  int count;
+  count = 0;
+  for (int s = 0; s < NUM_SLICES; s++)
+    started[s] = 0;
+  while (count < NUM_SLICES) begin
+    wait_cycles(1);
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (!started[s] && $realtime - pc_rise[s] < 0.25 * period_ns) begin
+        if (links[s].outstanding.size() != OUTSTANDING_MAX)
+          bench_fail($sformatf("retire at the limit: %0d commands outstanding on link %0d, expected %0d",
+                               links[s].outstanding.size(), s, OUTSTANDING_MAX));
+        send((s + shift + 3) % NUM_PORTS, write, 1'b0, addr[s], kind, fab_cycle + 2);
+        if (oldest)
+          links[s].release_oldest(1);
+        else
+          links[s].release_address_at(freed[s], pc_cycle[s] + edges);
+        started[s] = 1;
+        count++;
+      end
+  end
+  wait_acked(300, "hazards retire at the limit, stepped");
+  wait_all_at_limit(100);
+endtask
+
 task automatic test_hazards();
   logic [35:0] a;
   logic [35:0] b;
@@ -109,6 +139,8 @@ task automatic test_hazards();
   logic [31:0] counter_value;
   logic [35:0] limit_addr[NUM_SLICES];
   logic [35:0] other_addr[NUM_SLICES];
+  logic [35:0] spare_addr[NUM_SLICES];
+  logic [35:0] race_addr[NUM_SLICES];
   int link;
   int bucket;
   longint at;
@@ -335,6 +367,35 @@ task automatic test_hazards();
     wait_acked(300, "hazards retire at the limit");
     wait_all_at_limit(100);
   end
+
+  // the same race stepped one pc clock edge at a time, on each of the four entries of a bucket
+  // The held command is looked up every other cycle, so only one alignment in two puts its lookup in
+  // the cycle where the retire frees the entry. Each command is driven at the first fab clock edge that
+  // follows a pc clock edge by 1.0 to 1.25 ns, which fixes that alignment for its slice, and any three
+  // steps reach both. A held write and a held read of spare_addr fill way 0 of their tables in the
+  // bucket of race_addr, so race_addr's later entries sit in way 1.
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    bucket = $urandom_range(BUCKETS - 1);
+    while (bucket == model.bucket_of(limit_addr[s]) || bucket == model.bucket_of(other_addr[s]))
+      bucket = (bucket + 1) % BUCKETS;
+    spare_addr[s] = model.address_for(s, bucket, random_address());
+    race_addr[s] = model.address_for(s, bucket, random_address());
+    while (race_addr[s] == spare_addr[s])
+      race_addr[s] = model.address_for(s, bucket, random_address());
+  end
+  for (int step = 0; step < 3; step++)
+    limit_round(limit_addr, 1'b1, EXPECT_NEW, limit_addr, 1'b0, 12 + step, step);
+  limit_round(spare_addr, 1'b1, EXPECT_NEW, limit_addr, 1'b0, 12, 3);
+  limit_round(race_addr, 1'b1, EXPECT_NEW, race_addr, 1'b1, 12, 4);
+  for (int step = 0; step < 3; step++)
+    limit_round(race_addr, 1'b1, EXPECT_NEW, race_addr, 1'b0, 12 + step, step);
+  limit_round(race_addr, 1'b0, EXPECT_NEW, race_addr, 1'b0, 12, 3);
+  for (int step = 0; step < 3; step++)
+    limit_round(race_addr, 1'b0, EXPECT_NEW, race_addr, 1'b0, 12 + step, step + 4);
+  limit_round(spare_addr, 1'b0, EXPECT_RAW, race_addr, 1'b0, 12, 1);
+  limit_round(race_addr, 1'b0, EXPECT_NEW, race_addr, 1'b1, 12, 2);
+  for (int step = 0; step < 3; step++)
+    limit_round(race_addr, 1'b0, EXPECT_NEW, race_addr, 1'b0, 12 + step, step + 5);
   for (int s = 0; s < NUM_SLICES; s++)
     release_link(s);
   wait_quiet(2000, "hazards retire at the limit");
@@ -559,6 +620,16 @@ task automatic test_reset_pc();
   wait_cycles(300);
   if (link_commands[link] - commands_before < 10)
     bench_fail($sformatf("reset_pc: link %0d carried %0d commands after it came back up", link, link_commands[link] - commands_before));
+
+  // another link whose pc end leaves reset ahead of its fab end
+  link = (link + 1 + $urandom_range(NUM_SLICES - 2)) % NUM_SLICES;
+  pulse_pc_reset_ahead(link, 16);
+  wait_link_up(link, 200, "reset_pc ahead");
+  commands_before = link_commands[link];
+  wait_cycles(60);
+  if (link_commands[link] - commands_before < 5)
+    bench_fail($sformatf("reset_pc: link %0d carried %0d commands after its pc end came up first", link,
+                         link_commands[link] - commands_before));
   stop_stimulus();
   wait_quiet(2000, "reset_pc");
 endtask
@@ -654,11 +725,15 @@ task automatic test_link_down();
   wait_quiet(2000, "link_down");
 endtask
 
-task automatic idle_probe(int port, int offset, output bit idle);
+task automatic idle_probe(int port, int offset, output bit idle, input int link = -1);
   logic [31:0] rdata;
+  logic [35:0] addr;
   wait_quiet(300, "idle probe");
   @(negedge cfg_tick);
-  send(port, 1'b0, 1'b0, random_address(), EXPECT_ANY, fab_cycle + 1 + offset);
+  addr = random_address();
+  if (link >= 0)
+    addr = model.address_for(link, -1, addr);
+  send(port, 1'b0, 1'b0, addr, EXPECT_ANY, fab_cycle + 1 + offset);
   reg_read(REG_STATUS, rdata);
   idle = rdata[0];
 endtask
@@ -834,6 +909,23 @@ task automatic test_regs();
     send(n % NUM_PORTS, $urandom_range(1), $urandom_range(3) == 0, random_address());
   wait_quiet(1000, "traffic on the new hash");
   reg_expect(REG_STATUS, 32'h0000ff01, "STATUS when idle");
+
+  // STATUS.idle with one command to a link that is down
+  // Only the pipeline and the rejoin hold such a command, and it is in flight until the client takes
+  // its acknowledge, so the read that samples the cycle with its cl_ack_valid high must read busy.
+  if (idle_top >= 0) begin
+    link = $urandom_range(NUM_SLICES - 1);
+    @(negedge pc_tick[link]);
+    pc_rst_n[link] = 1'b0;
+    model.link_reset(link, fab_cycle);
+    wait_cycles(40);
+    idle_probe(3, idle_top - latency + 1, idle, link);
+    if (idle)
+      bench_fail($sformatf("STATUS.idle read 1 in the cycle of the acknowledge of a command to link %0d, which is down", link));
+    @(negedge pc_tick[link]);
+    pc_rst_n[link] = 1'b1;
+    wait_link_up(link, 200, "regs link down");
+  end
 endtask
 
 task automatic test_scan_clock();
