@@ -17,9 +17,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# table SRAMs take their M4 supply from the M5 straps
+# table SRAMs
+# Each SRAM draws about 10 mA through its M4 supply bars, and with the core
+# grid's M5 straps alone the slice dropped 1.21% on VDD and 1.33% on VSS there,
+# so the SRAMs get M5 straps of their own, tied to the M6 straps above.
 define_pdn_grid -name table_sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid table_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid table_sram -layers {M4 M5}
+add_pdn_connect -grid table_sram -layers {M5 M6}
 
 pdngen
 check_supply_pins

@@ -15,58 +15,17 @@
 # - runs repair_design, on the extracted parasitics of the nets it leaves alone
 #   and the incremental global route of those it changes.
 # The new and resized cells are placed and routed with the ECO's other edits.
+source [file join [file dirname [info script]] top_ties.tcl]
+
 if {[info commands top_eco_timing_repair] eq ""} {
   rename repair_timing top_eco_timing_repair
   proc repair_timing {args} {
     if {"-setup" in $args && ![info exists ::top_eco_design_done]} {
       set ::top_eco_design_done 1
-      top_eco_repair_ties
+      repair_ties
       utl::info FLW 105 "repair_design before the top's setup repair"
       repair_design
     }
     top_eco_timing_repair {*}$args
-  }
-}
-
-proc top_eco_repair_ties {} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match TIE* [$master getName]]} {
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-          dict set masters [$master getName] [$mterm getName]
-        }
-      }
-    }
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $masters [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-          $inst setDoNotTouch 1
-          lappend held $inst
-          break
-        }
-      }
-    }
-  }
-  utl::info FLW 107 "tie cells driving macro pins held: [llength $held]"
-  dict for {cell port} $masters {
-    set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    utl::info FLW 106 "tie fan-out repair on $lib/$cell/$port"
-    repair_tie_fanout $lib/$cell/$port
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 0
   }
 }

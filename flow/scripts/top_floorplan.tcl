@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] macro_check.tcl]
+source [file join [file dirname [info script]] top_ties.tcl]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -87,6 +88,7 @@ foreach ram $rams {
   lappend keep_outs $keep_out
 }
 check_macros
+repair_ties
 
 # taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) \
