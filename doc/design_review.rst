@@ -105,7 +105,10 @@ yet shown either way. Each fix is in the specification.
      - With the hub, the busiest cut carries about 570 wires on about 1,440 tracks, and the mask
        broadcast stays inside the hub. With 64,000 cells the hub spread over most of the 42 um strip
        and global routing left 18,013 overflows around it, so the strip is 59.4 um tall.
-     - run: top-place-2, run: top-place-3
+     - run: top-place-2, run: top-place-3. After the tree, 532 overflows remain in one strip, where
+       the fourth port FIFO obstructs M1 to M4 under 1,506 crossing nets; the routed top has no
+       router marker after its ECO, and the strip's floorplan fix is open (run: top-route-2, run:
+       top-route-3).
    * - 12
      - The farthest fab_clk sinks, in slice 7, see 337 ps of top tree and 294 ps of slice tree at SS
        with LVT buffers, 632 ps against the limit of 600 ps.
@@ -113,7 +116,9 @@ yet shown either way. Each fix is in the specification.
      - The trunk, the H-tree and both levels of tree use SLVT buffers (535 ps, estimate), with 300
        ps for the top and 260 ps for the slice.
      - run: slice-cts-1 (the slice's share: fab_clk insertion 216.7 to 260.4 ps at SS, skew 43.8 ps;
-       pc_clk 144.8 to 165.1 ps, skew 20.3 ps). The top's tree is not built yet (run: top-cts-1).
+       pc_clk 144.8 to 165.1 ps, skew 20.3 ps). Across the routed hierarchy fab_clk spans 628.9 to
+       867.6 ps at SS (skew 238.7 ps), so both limits are missed: the tree stage times its wires on
+       M5, and the router puts the leaf nets on M2 to M4 (run: flat-timing-3, run: top-route-3).
    * - S1
      - Lane 1 holds an older W X for the pseudo-channel when ports 0 and 1 read X in the same cycle.
        The combined read, granted from lane 0, overtakes the write of port 1.

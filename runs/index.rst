@@ -179,6 +179,26 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 532, as top-route-1 (global route kept)
      - 1 short on M6 after 20 iterations
      - 12,290 um2 standard cells, hold buffers 12.89%, SLVT 15.5% (metrics-2)
+   * - top-route-3
+     - 65f8cec
+     - ECO on the routed top, final stage, GDS and sign-off
+     - -252.6 (SS, extracted)
+     - -69.540
+     - not read
+     - +22.1 SS, +14.7 TT, +1.8 FF (func); shift misses, see the record
+     - 532, as top-route-1 (global route kept)
+     - 0 after 16 iterations of the ECO's route
+     - 12,817 um2 standard cells, hold buffers 16.33%, SLVT 18.3% (metrics-3)
+   * - power-grid-1
+     - abd3f27
+     - top to detailed placement, slice to global route, new power grids (second work folder)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - top 291 after placement (160 before); slice none
+     - not run
+     - static drop of the macros alone: top 1.91% / 1.42%, slice 0.40% / 0.40%
    * - bench-workload
      - 0813a78 to d0ef163
      - RTL simulation
@@ -192,9 +212,10 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
 top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, top-cts-3.rst,
-top-route-1.rst, top-route-2.rst, bench-workload.rst. The project's own checks
-have records of their own: scan-shift-1.rst, scan-shift-2.rst, scan-shift-3.rst, fourstate-1.rst,
-flat-timing-1.rst, flat-timing-2.rst, metrics-1.rst, metrics-2.rst.
+top-route-1.rst, top-route-2.rst, top-route-3.rst, power-grid-1.rst, bench-workload.rst. The
+project's own checks have records of their own: scan-shift-1.rst to scan-shift-4.rst, fourstate-1.rst,
+flat-timing-1.rst to flat-timing-3.rst, metrics-1.rst to metrics-3.rst.
 Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png,
 slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in red), top-route-2.png
-(the routed top before its ECO, wires on M2 to M7).
+(the routed top before its ECO, wires on M2 to M7), top-route-3.png (the top after its ECO, the same
+layers).
