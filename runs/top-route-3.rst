@@ -88,8 +88,9 @@ of the die's 1,218 windows, mutants 2,258 s). Verdict::
    slack, clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 routing, lvs and record failed on one item each, the stale signoff/pending row ("nothing fails under
-the pending row ...: remove the row"); the rows were removed afterwards. The run wrote the top's row
-of runs/signoff.csv. Worst path of each mode, corner and check (runs/top-route-3-paths.txt, written by
+the pending row ...: remove the row"); the rows were removed afterwards, and ``signoff run
+signoff/amx_top.toml --only routing,lvs,record --out build/signoff/top-recheck`` then passed all three
+(routing 6 of 6, lvs 7 of 7, record 2 of 2). The run wrote the top's row of runs/signoff.csv. Worst path of each mode, corner and check (runs/top-route-3-paths.txt, written by
 flow/path_excerpts.py)::
 
    func  SS setup    -252.6  fab_clk   u_hub/g_window[1].u_window/g_entry[3].pc_stored[3]$_DFF_P_ -> u_hub/u_allocator/credits[1]$_SDFF_PP0_

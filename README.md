@@ -52,7 +52,7 @@ and goals are open.
 | Slice size | 21,000 cells planned | 20,922 cells synthesized | slice sign-off |
 | Top size | 32,000 cells locked, 48,000 accepted | 62,910 synthesized, 57,478 routed, buffers and ties aside (missed) | synth-count-1, top sign-off |
 | Line and branch coverage | 90% | passed at both levels, in CI | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | slice 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20; survivors listed below | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20; survivors listed below | slice: `--only mutants` at 2c16c36; top sign-off of top-route-3 |
 | Slice setup, SS / TT / FF, extracted | met | +2.8 / +169.0 / +235.5 ps (sign-off 2.77 ps) | slice-route-3 |
 | Slice hold, SS / TT / FF | met | +29.1 / +11.4 / +0.2 ps (sign-off 4.2 ps) | slice-route-3 |
 | Slice router markers, DRC, LVS | none | 0 markers; drc and lvs passed | slice-route-3, slice sign-off |
