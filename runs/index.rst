@@ -189,6 +189,16 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 532, as top-route-1 (global route kept)
      - 0 after 16 iterations of the ECO's route
      - 12,817 um2 standard cells, hold buffers 16.33%, SLVT 18.3% (metrics-3)
+   * - slice-route-4
+     - 3bce471
+     - slice rebuilt from its power grid to GDS and views, sign-off
+     - +2.8 (SS, extracted)
+     - 0
+     - not read
+     - +29.1 SS, +11.4 TT, +0.2 FF
+     - 0
+     - 0 router markers
+     - 3,905 um2 cells, hold buffers 7.12%, SLVT 20.5%; static drop 0.45% VDD, 0.43% VSS
    * - power-grid-1
      - abd3f27
      - top to detailed placement, slice to global route, new power grids (second work folder)
@@ -212,10 +222,11 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
 
 Records: synth-count-1.rst, slice-place.rst, top-place.rst, slice-cts-1.rst, top-cts-1.rst,
 top-cts-2.rst, slice-route-1.rst, slice-route-2.rst, slice-route-3.rst, top-cts-3.rst,
-top-route-1.rst, top-route-2.rst, top-route-3.rst, power-grid-1.rst, bench-workload.rst. The
+top-route-1.rst, top-route-2.rst, top-route-3.rst, power-grid-1.rst, slice-route-4.rst,
+bench-workload.rst. The
 project's own checks have records of their own: scan-shift-1.rst to scan-shift-4.rst, fourstate-1.rst,
 flat-timing-1.rst to flat-timing-3.rst, metrics-1.rst to metrics-3.rst.
 Pictures: slice-place-3.png, top-place.png, top-cts-2.png, slice-route-1.png, slice-route-2.png,
 slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in red), top-route-2.png
 (the routed top before its ECO, wires on M2 to M7), top-route-3.png (the top after its ECO, the same
-layers).
+layers), slice-route-4.png (the slice on its new power grid).

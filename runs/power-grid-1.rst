@@ -89,3 +89,6 @@ um, slack +0.1 ps setup and +26.0 ps hold at SS), since no cell sits over an SRA
 
 Not done: sign-off's ir check on either grid (it needs the routed level), the detailed route of
 either level, and the top's static drop with the standard cells' currents.
+
+The slice was then rebuilt on its new grid through routing (slice-route-4), and sign-off measured
+0.45% on VDD and 0.43% on VSS with every cell's current, against 1.21% and 1.33% before.

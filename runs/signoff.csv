@@ -10,7 +10,7 @@ amx_slice,exceptions,12
 amx_slice,hold_slack_ns,0.004215
 amx_slice,max_delays_ns,1.4
 amx_slice,period_ns,1
-amx_slice,power_mw,38.2903
+amx_slice,power_mw,38.2902
 amx_slice,setup_slack_ns,0.002766
 amx_slice,synth_cells,20922
 amx_slice,timed_endpoints,20610

@@ -10,18 +10,18 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 ![The top placed, slices in a row along the south edge](runs/top-place.png)
 
-The routed slice, with its wires on M2 to M6 (slice-route-3):
+The routed slice on its new power grid, with its wires on M2 to M6 (slice-route-4):
 
-<img src="runs/slice-route-3.png" alt="The routed slice" width="240">
+<img src="runs/slice-route-4.png" alt="The routed slice" width="240">
 
 The design is **not signed off**, and its RTL is frozen (commit d0ef163; the specification, section
 RTL freeze). Both levels have their final database, a GDS and a whole sign-off run in both modes at
-every corner. The slice (slice-route-3) passed every check but one and is open on static IR drop
-alone. The top (top-route-3) is routed, repaired by its ECO after routing and streamed to GDS with no
+every corner. The slice, rebuilt on its new power grid (slice-route-4), passed its whole sign-off run
+(SIGNOFF PASS). The top (top-route-3) is routed, repaired by its ECO after routing and streamed to GDS with no
 router marker; it meets hold in the functional mode at every corner, and misses setup at SS, hold in
 the shift mode, slew, static IR drop, its clock targets and its size, each listed in signoff/pending
-with its figure. New power grids for both levels (power-grid-1) are committed but not yet built
-through routing.
+with its figure. The top's new power grid (power-grid-1) is committed but not yet built through
+routing.
 
 ![The top after its ECO, wires on M2 to M7 without cell outlines](runs/top-route-3.png)
 
@@ -34,11 +34,10 @@ specification's section RTL freeze explains).
 Figures come from commits d0ef163 to 2c16c36 and each names the run that gave it (records in runs/,
 table in runs/index.rst). The whole build was repeated from synthesis on an empty machine at commits
 dcf75a1 to 3d4c954; the top's routing ran at 374a804, its ECO, final stage and GDS at 65f8cec and its
-sign-off at 2c16c36. The power grids of power-grid-1 (commit abd3f27) are in the flow but in no built
-layout yet: `make route-top` now rebuilds the slice from its power grid and the top from its floorplan.
-Sign-off of the slice: `signoff run signoff/amx_slice.toml --record` on slice-route-3, 25 checks
-passed, failed on slack only because signoff/pending still listed the old setup miss, open on ir;
-with that row removed `--only slack` passed (runs/slice-route-3.rst). Sign-off of the top:
+sign-off at 2c16c36; the slice was rebuilt from its power grid at 3bce471 (slice-route-4). The top's
+power grid of power-grid-1 (commit abd3f27) is in the flow but in no built layout yet: `make
+route-top` now rebuilds the top from its floorplan. Sign-off of the slice: `signoff run
+signoff/amx_slice.toml -j 8 --record` on slice-route-4, SIGNOFF PASS (runs/slice-route-4.rst). Sign-off of the top:
 `signoff run signoff/amx_top.toml -j 10 --record` on top-route-3, SIGNOFF FAIL: 20 checks passed,
 routing, lvs and record failed only on pending rows that the run showed stale (since removed; see
 runs/top-route-3.rst for the check without them), and size, ir, slack, clocks, electrical, levels
@@ -53,10 +52,10 @@ and goals are open.
 | Top size | 32,000 cells locked, 48,000 accepted | 62,910 synthesized, 57,478 routed, buffers and ties aside (missed) | synth-count-1, top sign-off |
 | Line and branch coverage | 90% | passed at both levels, in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20; survivors listed below | slice: `--only mutants` at 2c16c36; top sign-off of top-route-3 |
-| Slice setup, SS / TT / FF, extracted | met | +2.8 / +169.0 / +235.5 ps (sign-off 2.77 ps) | slice-route-3 |
-| Slice hold, SS / TT / FF | met | +29.1 / +11.4 / +0.2 ps (sign-off 4.2 ps) | slice-route-3 |
-| Slice router markers, DRC, LVS | none | 0 markers; drc and lvs passed | slice-route-3, slice sign-off |
-| Slice static IR drop | 1.0% | 1.21% VDD, 1.33% VSS (missed); new grid, SRAMs alone: 0.40% / 0.40% | slice sign-off, power-grid-1 |
+| Slice setup, SS / TT / FF, extracted | met | +2.8 / +169.0 / +235.5 ps (sign-off 2.77 ps) | slice-route-4 (as slice-route-3) |
+| Slice hold, SS / TT / FF | met | +29.1 / +11.4 / +0.2 ps (sign-off 4.2 ps) | slice-route-4 (as slice-route-3) |
+| Slice router markers, DRC, LVS | none | 0 markers; drc and lvs passed | slice-route-4, slice sign-off |
+| Slice static IR drop | 1.0% | 0.45% VDD, 0.43% VSS (1.21% and 1.33% on the grid of slice-route-3) | slice-route-4, slice sign-off |
 | Slice fab_clk insertion (its 260 ps share) and skew | 260 ps, 100 ps | 248.5 ps, 38.8 ps | slice-route-3 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 163.3 ps, 18.1 ps | slice-route-3 |
 | fab_clk insertion and skew across the hierarchy | 600 ps, 100 ps | SS 628.9 to 867.6 ps, skew 238.7 ps; FF 441.5 to 613.1 ps, 171.6 ps (missed) | flat-timing-3 |
@@ -88,7 +87,7 @@ mode's scan ports, and the flow of the slice from synthesis to GDS: scan swap an
 tree, global and detailed routing, a scripted ECO on the routed database that ends its setup repair
 with a threshold swap (flow/scripts/vt_swap.tcl), the GDS and a timing view per corner written in a
 session of its own from an SDC without driving cells. The slice meets setup and hold at every corner
-after extraction and passes every sign-off check except static IR drop. The top's power grid reaches
+after extraction and passes its whole sign-off run (slice-route-4). The top's power grid reaches
 M9 and its supplies are fed at bump pads on the M9 straps (flow/bump_sources.py writes
 signoff/amx_top.bumps.toml). The top's tree stage builds the planned trunk, H-tree and
 delay-matched branches and repairs setup by threshold swap and hold in batches
@@ -101,7 +100,8 @@ every corner. Both levels have GDS and a whole sign-off run in both modes at eve
 final databases. The project's own checks (checks/) run with reject cases: scan shift through every
 chain, the four-state simulation (in CI), flat timing, and the metrics of hold buffers, SLVT share,
 utilization and channels. New power grids for both levels and the top's tie split at its floorplan
-are committed and judged at placement and global route (power-grid-1), not yet built through routing.
+are committed and judged at placement and global route (power-grid-1); the slice is rebuilt on its
+grid and signed off (slice-route-4), the top is not yet rebuilt.
 
 Open, each with its figure in signoff/pending:
 
@@ -121,10 +121,10 @@ Open, each with its figure in signoff/pending:
 - the top's slew: 157 pins over 320 ps at SS, the worst (1.065 ns) on the scan_clk port net, which
   feeds the eight pc_clk muxes along the slice row unbuffered, and 149 signal pins up to 605 ps; two
   crossbar outputs at 48.15 fF against 46.08 fF
-- the top's static drop, 8.50% on VDD and 6.17% on VSS against 2%, at the north-edge port FIFOs, and
-  the slice's, 1.21% and 1.33% against 1.0%, at an SRAM; the committed grids solve to 1.91% / 1.42%
-  and 0.40% / 0.40% with the macros' currents alone (power-grid-1), and must be rebuilt through
-  routing and signed off
+- the top's static drop, 8.50% on VDD and 6.17% on VSS against 2%, at the north-edge port FIFOs; the
+  committed grid solves to 1.91% / 1.42% with the macros' currents alone (power-grid-1) and must be
+  built through routing and signed off. The slice's grid of the same change took the slice from
+  1.21% / 1.33% to 0.45% / 0.43% in sign-off (slice-route-4)
 - the top's congestion strip over the fourth port FIFO (532 global-route overflows, review 11): the
   FIFO obstructs M1 to M4 where 1,506 of the hub's nets cross the north strip; the ECO's route ended
   clean, but the fix is a floorplan one. The tie split at the floorplan raised the placed top's
@@ -140,7 +140,8 @@ Open, each with its figure in signoff/pending:
   clock-gate enable during link reset, which changes only a generation value that the specification
   leaves free. The bench now catches the other four listed before (link-up order, STATUS.idle,
   reg_ack's close and the L1 same-cycle retire); the top's draw has no survivor
-- drc ran on 244 of the top's 1,218 windows, as sign-off's deck samples them
+- drc ran on 244 of the top's 1,218 windows and 36 of the slice's 105, as sign-off's deck samples
+  them; the other windows are unchecked
 
 ## Layout of the repository
 
