@@ -571,9 +571,12 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Slices route signals up to M5 and carry power on M5 and M6, with their supply pins on M6. The top
-routes signals up to M7, and its grid adds M7 straps every 10.8 um, M8 every 21.6 um and M9 every 50
+routes signals up to M7, and its grid adds M7 straps every 2.7 um, M8 every 4.8 um and M9 every 50
 um. The M9 straps run under 16 um bump pads on a 50 um pitch for each rail, and the slices take
-their supply from M7 onto their M6 pins. The SRAMs take their M4 supply from the M5 straps.
+their supply from M7 onto their M6 pins. Each SRAM has M5 straps of its own every 1.08 um across its
+M4 supply bars, tied to the M6 straps above. M7 and M8 are dense because the port FIFOs and table
+SRAMs each draw about 10 mA in sign-off's power analysis, and a sparser grid left 8.5% of drop at
+the top's FIFOs and 1.3% at the slice's SRAMs (runs: top-route-3, slice-route-3, power-grid-1).
 
 The 3% static IR-drop limit is split into 2.0% for the top and 1.0% inside a slice, because the
 drops of the two levels add. For IR analysis each 64x64 macro draws 1.5 mW and each 32x46 macro 1.0

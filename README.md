@@ -17,10 +17,10 @@ The routed slice on its new power grid, with its wires on M2 to M6 (slice-route-
 The design is **not signed off**, and its RTL is frozen (commit d0ef163; the specification, section
 RTL freeze). Both levels have their final database, a GDS and a whole sign-off run in both modes at
 every corner. The slice, rebuilt on its new power grid (slice-route-4), passed its whole sign-off run
-(SIGNOFF PASS). The top (top-route-3) is routed, repaired by its ECO after routing and streamed to GDS with no
-router marker; it meets hold in the functional mode at every corner, and misses setup at SS, hold in
-the shift mode, slew, static IR drop, its clock targets and its size, each listed in signoff/pending
-with its figure. The top's new power grid (power-grid-1) is committed but not yet built through
+(SIGNOFF PASS). The top (top-route-3) is routed, repaired by its ECO after routing and streamed to
+GDS with no router marker; it meets hold in the functional mode at every corner, and misses setup at
+SS, hold in the shift mode, slew, static IR drop, its clock targets and its size, each listed in
+signoff/pending with its figure. The top's new power grid (power-grid-1) is committed but not yet built through
 routing.
 
 ![The top after its ECO, wires on M2 to M7 without cell outlines](runs/top-route-3.png)
@@ -31,7 +31,7 @@ specification's section RTL freeze explains).
 
 ## Targets and results
 
-Figures come from commits d0ef163 to 2c16c36 and each names the run that gave it (records in runs/,
+Figures come from commits d0ef163 to 3bce471 and each names the run that gave it (records in runs/,
 table in runs/index.rst). The whole build was repeated from synthesis on an empty machine at commits
 dcf75a1 to 3d4c954; the top's routing ran at 374a804, its ECO, final stage and GDS at 65f8cec and its
 sign-off at 2c16c36; the slice was rebuilt from its power grid at 3bce471 (slice-route-4). The top's
