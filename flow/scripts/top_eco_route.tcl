@@ -1,27 +1,10 @@
-# detailed routing of the top's ECO
-# In top-route-2 the ECO's detailed routing stopped 13 minutes into its first
-# iteration with DRT-1231 on the D pin of an unmoved register among the hold
-# buffers, after its own pin access had found access points for every pin. The
-# router raises DRT-1231 where a worker takes in a pin (by where the global
-# route's guides meet it) and none of the pin's access points lies in the
-# worker's box. The global route of the ECO placed its pins by the access points
-# stored in the database by the routing before the ECO, while the router
-# computes new ones around the added cells.
-#
-# So at the top's ECO:
-# - pin access runs before each end of an incremental global route, so that the
-#   guides meet the pins where the router will access them;
-# - the database is written before routing (5_3_eco_unrouted.odb), so that
-#   routing can be tried again without the repair;
-# - every pin of a signal net on a standard cell without a preferred access
-#   point is listed (report 5_3_eco_access.rpt); where there are such pins (at
-#   most 200), the cells that the ECO added or moved beside their cells in the
-#   same row are placed again with two sites of padding on either side;
-# - routing copies its messages to 5_3_eco_route.log; on DRT-1231 the pin is
-#   read from that log, its neighbourhood written to the access report, room is
-#   made beside its cell in the same way, its net loses its wires, and routing
-#   runs again, at most twice. Any other error, or a third DRT-1231, stops the
-#   stage.
+# ECO routing at the top
+# The ECO's global route placed the pins by the access points that the first
+# routing left in the database, and the router then stopped on DRT-1231 (a pin
+# with no access point inside its worker's box). Pin access therefore runs
+# before the incremental global route ends. The routing step keeps the unrouted
+# database, lists pins without a preferred access point, and on DRT-1231 makes
+# room beside the pin's cell and routes again, at most twice.
 if {[info commands top_eco_global_route] eq ""} {
   rename global_route top_eco_global_route
   proc global_route {args} {
