@@ -155,6 +155,8 @@ The block has one supply domain. Its supply pins are on M9, on straps every 50 u
 pads on a 50 um pitch for each rail. Of the 3% static IR-drop limit, 2.0% is for the top and 1.0%
 for the inside of a slice, with the bump pads taken as ideal supply points. For IR analysis each
 fakeregfile_64x64 draws 1.5 mW (32 in the block) and each fakeregfile_32x46 1.0 mW (8 in the block).
+Sign-off's power analysis, from its own activity, puts them at 7.0 mW and 6.5 mW, and the power grids
+of both levels are sized for those figures (runs: power-grid-1, slice-route-4).
 
 Scan
 ----
