@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# twice the planned size of 21,000 cells, since synthesis settings alone move the count by half
 cells = 42000
 
 [timing]
@@ -24,7 +25,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
 [limits]
-ir_drop_pct = 1.0
+# the slice's share of the 3% static drop per rail; the top takes 2.4%
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"
@@ -32,3 +34,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 8464

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# twice the planned size of 60,000 cells, since synthesis settings alone move the count by half
+cells = 120000
 
 [timing]
 max_delay_ns = 1.0
@@ -67,7 +68,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [limits]
-ir_drop_pct = 2.0
+# the top's share of the 3% static drop per rail; the slice takes 0.6%
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -83,3 +85,7 @@ min = 6.4
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 120392
