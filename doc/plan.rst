@@ -24,7 +24,7 @@ times.
      - amx_top
      - 1
      - fab_clk, cfg_clk, scan_clk, pc_clk[7:0]
-     - about 30,000 (estimate)
+     - 60,000
    * - Slice
      - amx_slice
      - u_slice0 to u_slice7
@@ -32,8 +32,56 @@ times.
      - 21,000 each (estimate)
 
 The statement of work estimates 16,000 cells for the top. The dispatch windows and rejoin tables
-that throughput and ordering need were not in that figure, and the count of their registers gives
-about 30,000. Both planned sizes are corrected from the first synthesis (run: synth-count-1).
+that throughput and ordering need were not in that figure. The top's planned size is therefore
+60,000 cells, set from the synthesis of the frozen RTL (62,910 cells at commit 26502ba, run:
+synth-count-1), and the limits take twice that, since synthesis settings alone move the count by
+half. The units of the synthesized top are as follows (Yosys cell counts from the synthesis
+report, clock gates, buffers and ties included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+   * - Rejoin tables (u_hub/u_rejoin)
+     - 1
+     - 21,063
+   * - Dispatch windows (u_hub/g_window)
+     - 8
+     - 16,480
+   * - Lane hash and transport registers (u_hub/g_lane)
+     - 8
+     - 5,272
+   * - Allocator (u_hub/u_allocator)
+     - 1
+     - 4,691
+   * - Port columns (u_column)
+     - 8
+     - 3,832
+   * - Crossbar (u_hub/u_crossbar)
+     - 1
+     - 3,087
+   * - Register file (u_hub/u_regfile)
+     - 1
+     - 2,953
+   * - Other hub logic (u_hub)
+     - 1
+     - 2,859
+   * - Duplicate detection (u_hub/u_dup_detect)
+     - 1
+     - 1,918
+   * - Register bridge (u_cfg_bridge)
+     - 1
+     - 698
+   * - Clock muxes, reset synchronizers and top-level gates
+     -
+     - 57
+   * - Total
+     -
+     - 62,910
+
+The slice's planned size stays 21,000 cells (20,926 synthesized at EGRESS_DEPTH 17).
 
 Ports, command formats and registers are given in the interface specification. What chip integration
 must provide is given in the integration notes.
@@ -449,6 +497,12 @@ The flow keeps the width and the 53% target and takes the height from the synthe
 with the scan flops at their swapped size and 3% for growth in placement. At EGRESS_DEPTH 17 that
 gives a slice of 60.048 x 140.94 um, which placed at 52% (run: slice-place-3). The table below is the
 derivation from the estimate.
+
+The 53% is the floorplan's target: synthesized cells with their scan flops, the taps and the four
+SRAMs, over the core. It fixes the outline and is not a limit on the built slice. The same ratio is
+reported for the placed slice (52%, run: slice-place-3) and the routed slice (59.2%, runs:
+slice-route-3 and slice-route-4), where the clock tree, timing repair and hold buffers make the
+difference.
 
 .. list-table::
    :header-rows: 1
