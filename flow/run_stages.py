@@ -23,7 +23,7 @@ STAGES = {
         ("cts", "clock_tree.tcl", "4_cts.odb"),
         ("global_route", "global_route.tcl", "5_1_grt.odb"),
         ("detail_route", "detail_route.tcl", "5_2_route.odb"),
-        ("eco", "eco.tcl", "5_3_eco.odb"),
+        ("eco", "slice_eco.tcl", "5_3_eco.odb"),
         ("final", "final.tcl", "6_final.odb"),
         ("view_slow", "slice_view.tcl", "amx_slice_slow.lib", {"VIEW_CORNER": "slow"}),
         ("view_typical", "slice_view.tcl", "amx_slice_typical.lib", {"VIEW_CORNER": "typical"}),

@@ -1,42 +1,42 @@
-# ECO routing at the top
-# The ECO's global route placed the pins by the access points that the first
+# ECO routing
+# The top's ECO global route placed the pins by the access points that the first
 # routing left in the database, and the router then stopped on DRT-1231 (a pin
 # with no access point inside its worker's box). Pin access therefore runs
 # before the incremental global route ends. The routing step keeps the unrouted
 # database, lists pins without a preferred access point, and on DRT-1231 makes
 # room beside the pin's cell and routes again, at most twice.
-if {[info commands top_eco_global_route] eq ""} {
-  rename global_route top_eco_global_route
+if {[info commands eco_global_route] eq ""} {
+  rename global_route eco_global_route
   proc global_route {args} {
     if {"-end_incremental" in $args} {
       utl::info FLW 104 "pin access before the end of the incremental global route"
       pin_access
     }
-    top_eco_global_route {*}$args
+    eco_global_route {*}$args
   }
 }
 
-if {[info commands top_limited_detailed_route] eq ""} {
-  rename detailed_route top_limited_detailed_route
+if {[info commands eco_detailed_route] eq ""} {
+  rename detailed_route eco_detailed_route
   proc detailed_route {args} {
     set results $::env(RESULTS_DIR)
     set reports $::env(REPORTS_DIR)
     write_db $results/5_3_eco_unrouted.odb
     set report [open $reports/5_3_eco_access.rpt w]
-    set missing [top_pins_without_access]
+    set missing [pins_without_access]
     puts $report "pins of signal nets on standard cells without a preferred access point after pin_access: [llength $missing]"
     foreach name $missing {
       puts $report "  $name"
     }
     foreach name [lrange $missing 0 9] {
-      top_route_pin_neighbourhood $name $report
+      eco_route_pin_neighbourhood $name $report
     }
     flush $report
     utl::info FLW 102 "pin access: [llength $missing] standard-cell pins of signal nets without a preferred access point"
     if {[llength $missing] > 0 && [llength $missing] <= 200} {
-      set moved [top_route_make_room $missing $report]
+      set moved [eco_route_make_room $missing $report]
       if {$moved} {
-        set missing [top_pins_without_access]
+        set missing [pins_without_access]
         puts $report "after placing $moved cells again: [llength $missing] pins without a preferred access point"
         foreach name $missing {
           puts $report "  $name"
@@ -47,19 +47,19 @@ if {[info commands top_limited_detailed_route] eq ""} {
     set route_log $reports/5_3_eco_route.log
     file delete $route_log
     for {set attempt 0} {1} {incr attempt} {
-      set failed [catch {tee -file $route_log -append [list top_limited_detailed_route {*}$args]} message]
+      set failed [catch {tee -file $route_log -append [list eco_detailed_route {*}$args]} message]
       if {!$failed} {
         break
       }
-      set pin [top_route_failed_pin $route_log]
+      set pin [eco_route_failed_pin $route_log]
       if {![string match *DRT-1231* $message] || $pin eq "" || $attempt >= 2} {
         close $report
         error $message
       }
       puts $report "attempt $attempt: DRT-1231 on $pin"
-      top_route_pin_neighbourhood $pin $report
-      top_route_make_room [list $pin] $report
-      set net [top_route_pin_net $pin]
+      eco_route_pin_neighbourhood $pin $report
+      eco_route_make_room [list $pin] $report
+      set net [eco_route_pin_net $pin]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         puts $report "  wires of [$net getName] taken away"
@@ -72,7 +72,7 @@ if {[info commands top_limited_detailed_route] eq ""} {
 }
 
 # standard-cell pins on signal nets without a preferred access point
-proc top_pins_without_access {} {
+proc pins_without_access {} {
   set missing {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -92,7 +92,7 @@ proc top_pins_without_access {} {
 }
 
 # the last pin that the router named in a DRT-1231 message of the log
-proc top_route_failed_pin {log} {
+proc eco_route_failed_pin {log} {
   if {![file exists $log]} {
     return ""
   }
@@ -106,7 +106,7 @@ proc top_route_failed_pin {log} {
   return $pin
 }
 
-proc top_route_pin_iterm {pin} {
+proc eco_route_pin_iterm {pin} {
   set at [string last / $pin]
   set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$at - 1}]]]
   if {$inst eq "NULL"} {
@@ -115,8 +115,8 @@ proc top_route_pin_iterm {pin} {
   return [$inst findITerm [string range $pin [expr {$at + 1}] end]]
 }
 
-proc top_route_pin_net {pin} {
-  set iterm [top_route_pin_iterm $pin]
+proc eco_route_pin_net {pin} {
+  set iterm [eco_route_pin_iterm $pin]
   if {$iterm eq "NULL"} {
     return NULL
   }
@@ -126,8 +126,8 @@ proc top_route_pin_net {pin} {
 # the pin's cell, its access points and the cells within 2 um, with whether the
 # ECO added or moved them (eco.tcl keeps the cells' masters and places before
 # its edits in the global dicts masters and places)
-proc top_route_pin_neighbourhood {pin report} {
-  set iterm [top_route_pin_iterm $pin]
+proc eco_route_pin_neighbourhood {pin report} {
+  set iterm [eco_route_pin_iterm $pin]
   if {$iterm eq "NULL"} {
     puts $report "  pin not found in the database"
     return
@@ -167,14 +167,14 @@ proc top_route_pin_neighbourhood {pin report} {
 # pins in its row are placed again with two sites of padding on either side,
 # every other cell held; their nets lose their wires and are routed globally
 # again. Returns the number of cells placed again.
-proc top_route_make_room {pins report} {
+proc eco_route_make_room {pins report} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set reach [$site getWidth]
   set movers [dict create]
   set cells {}
   foreach pin $pins {
-    set iterm [top_route_pin_iterm $pin]
+    set iterm [eco_route_pin_iterm $pin]
     if {$iterm ne "NULL"} {
       lappend cells [$iterm getInst]
     }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
+source [file join [file dirname [info script]] top_gate_split.tcl]
 
 # slow and fast corners
 # The SRAMs have one view for both corners. The slice has a routed view for each.
@@ -84,9 +85,13 @@ for {set i 0} {$i < 8} {incr i} {
 }
 
 # The leaves stand one row above the slices' north edge, right over each
-# fab_clk pin, and the H-tree and the trunk run in the row above them.
+# fab_clk pin. The H-tree and the trunk run CLOCK_TREE_LIFT um higher, because
+# the rows just above the slices carry the hub's nets into the slices' pins, and
+# there the global router took the H-tree's nets 1.5 to 2.7 times their length
+# round on M4 to M6 (top-route-3). The drops to the leaves run on the free
+# vertical layers.
 set leaf_y [expr {$slice_top + 0.6}]
-set tree_y [expr {$slice_top + 2.0}]
+set tree_y [expr {$slice_top + $::env(CLOCK_TREE_LIFT)}]
 set root_x [expr {([lindex $leaf_x 3] + [lindex $leaf_x 4]) / 2.0}]
 
 # sinks by branch
@@ -114,6 +119,8 @@ proc branch_of {inst} {
   lassign [$inst getLocation] x y
   return column[nearest_leaf [um $x]]
 }
+
+split_clock_gates $mux_net $::env(CLOCK_GATE_SPAN)
 
 set slice_pins {}
 set local_nets {}
@@ -219,7 +226,8 @@ foreach iterm [[$block findNet cfg_clk_core] getITerms] {
 # are, since a Tcl list would brace the escaped ones.
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join [concat $local_nets [lsort -unique $gated_nets]] " "]
+  -sink_clustering_enable -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -repair_clock_nets -clk_nets [join [concat $local_nets [lsort -unique $gated_nets]] " "]
 
 # Each SRAM clock pin joins the nearest net of its own branch that clocks
 # registers through tree buffers only, never behind a clock gate.
@@ -490,63 +498,294 @@ estimate_parasitics -placement
 # The tree is complete here, and repair leaves clock nets alone.
 # Register clock pins count as the tree's sinks. The slices' registers are read
 # as their pin's arrival plus the spread of their own tree from the view.
-set reports $::env(REPORTS_DIR)
-set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set out [open $reports/4_cts_clocks.rpt w]
-foreach corner {slow fast} {
-  foreach clock $functional_clocks {
-    if {![dict exists $latencies $clock]} {
-      puts $out [format "%-5s %-8s no register sinks" $corner $clock]
-      continue
+proc write_clock_report {file label} {
+  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set out [open $file a]
+  puts $out "# $label"
+  foreach corner {slow fast} {
+    foreach clock $functional_clocks {
+      if {![dict exists $latencies $clock]} {
+        puts $out [format "%-5s %-8s no register sinks" $corner $clock]
+        continue
+      }
+      set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners $corner] * 1e12}}]
+      puts $out [format "%-5s %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps  skew %5.1f ps" \
+        $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     }
-    set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners $corner] * 1e12}}]
-    puts $out [format "%-5s %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps  skew %5.1f ps" \
-      $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-      [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
-  }
-  dict for {branch times} [branch_arrivals $corner] {
-    puts $out [format "%-5s fab_clk  %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps" \
-      $corner $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
-  }
+    dict for {branch times} [branch_arrivals $corner] {
+      puts $out [format "%-5s fab_clk  %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps" \
+        $corner $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
 
-  # across the hierarchy
-  set top_times [lmap {pin corners} [dict get $latencies fab_clk] {expr {[dict get $corners $corner] * 1e12}}]
-  set low [tcl::mathfunc::min {*}$top_times]
-  set high [tcl::mathfunc::max {*}$top_times]
-  lassign [set slice_tree_$corner] spread_min spread_max
-  for {set i 0} {$i < 8} {incr i} {
-    set pin_time [arrival u_slice$i/fab_clk $corner]
-    set first [expr {$pin_time + $spread_min}]
-    set last [expr {$pin_time + $spread_max}]
-    puts $out [format "%-5s fab_clk  u_slice%d pin %6.1f ps  registers %6.1f to %6.1f ps" $corner $i $pin_time $first $last]
-    set low [expr {min($low, $first)}]
-    set high [expr {max($high, $last)}]
+    # across the hierarchy
+    set top_times [lmap {pin corners} [dict get $latencies fab_clk] {expr {[dict get $corners $corner] * 1e12}}]
+    set low [tcl::mathfunc::min {*}$top_times]
+    set high [tcl::mathfunc::max {*}$top_times]
+    lassign [set ::slice_tree_$corner] spread_min spread_max
+    for {set i 0} {$i < 8} {incr i} {
+      set pin_time [arrival u_slice$i/fab_clk $corner]
+      set first [expr {$pin_time + $spread_min}]
+      set last [expr {$pin_time + $spread_max}]
+      puts $out [format "%-5s fab_clk  u_slice%d pin %6.1f ps  registers %6.1f to %6.1f ps" $corner $i $pin_time $first $last]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+    }
+    puts $out [format "%-5s fab_clk  hierarchy insertion min %6.1f  max %6.1f ps  skew %5.1f ps (limits 600 and 100 at SS)" \
+      $corner $low $high [expr {$high - $low}]]
   }
-  puts $out [format "%-5s fab_clk  hierarchy insertion min %6.1f  max %6.1f ps  skew %5.1f ps (limits 600 and 100 at SS)" \
-    $corner $low $high [expr {$high - $low}]]
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  # Only the clock pins (rclk, wclk, fab_clk, pc_clk) are read: each arrival reads
-  # the path tags, which print the flow mode's register-list exceptions, and the
-  # clock report took 22 minutes when it read every input pin of the slices.
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[get_property $pin direction] ne "input" || ![string match *clk [get_property $pin lib_pin_name]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      if {$clock in $functional_clocks} {
-        puts $out [format "%-8s macro pin %-44s arrival slow %6.1f  fast %6.1f ps" $clock [get_full_name $pin] \
-          [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+    # Only the clock pins (rclk, wclk, fab_clk, pc_clk) are read: each arrival reads
+    # the path tags, which print the flow mode's register-list exceptions, and the
+    # clock report took 22 minutes when it read every input pin of the slices.
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input" || ![string match *clk [get_property $pin lib_pin_name]]} {
+        continue
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {$clock in $functional_clocks} {
+          puts $out [format "%-8s macro pin %-44s arrival slow %6.1f  fast %6.1f ps" $clock [get_full_name $pin] \
+            [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+        }
       }
     }
   }
+  close $out
 }
-close $out
+set reports $::env(REPORTS_DIR)
+file delete $reports/4_cts_clocks.rpt
+write_clock_report $reports/4_cts_clocks.rpt "tree stage, placement estimate"
 report_to $reports/4_cts_skew.rpt report_clock_skew -scenes slow -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
+
+# balance on global routes
+# Placement estimates time every clock wire on M5, and the routed tree of
+# top-route-3 came out 80 to 210 ps later than that. Global routes put each net
+# on the layers it will be routed on, and read the routed arrivals within about
+# 5% there, so the tree is balanced again on them. Each round routes the top
+# afresh, measures at SS, and only adds delay buffers, which are timed at the
+# next round's route.
+# The tree builder gives each gated branch's root net double spacing, over 700
+# nets here, and with those rules one global route of the top ran single-threaded
+# for over 90 minutes. Clock nets route at the default rule, as in the global
+# route stage.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+proc route_and_estimate {} {
+  detailed_placement
+  global_route -congestion_iterations 10 -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+set added_delays 0
+proc delay_ahead_of {iterm master} {
+  set source [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [place_buffer clk_route_delay_[incr ::added_delays] $master [um $x] [um $y]]
+  feed $buffer $source
+  $iterm disconnect
+  $iterm connect [drive $buffer clock_route_delay_$::added_delays]
+}
+
+# A net's new driver goes in front of its present one, so the net keeps its name.
+proc delay_net {name master} {
+  set driver [net_driver $name]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  lassign [$driver getLocation] x y
+  set buffer [place_buffer clk_route_delay_[incr ::added_delays] $master [um $x] [um $y]]
+  set net [[ord::get_db_block] findNet $name]
+  $output disconnect
+  feed $buffer [drive $driver clock_route_delay_$::added_delays]
+  [$buffer findITerm Y] connect $net
+}
+
+# scan_clk at each clock mux's test input
+# In shift every register runs on scan_clk, which reaches the fab_clk registers
+# through the trunk, the H-tree and the slices' own trees, but the cfg_clk and
+# pc_clk registers through short trees from their muxes. Each mux's test input
+# is delayed until its registers meet the fab_clk ones: a slice's pc_clk pin by
+# the difference of the slice's two internal trees, the cfg_clk registers at the
+# mean of the top's fab_clk registers. The functional inputs are not touched.
+proc scan_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [expr {[dict get $times scan_clk slow] * 1e12}]
+}
+
+proc scan_leg_round {} {
+  set fab_pins [all_registers -clock fab_clk -clock_pins]
+  set fab_mean [mean [lmap k [lsearch -all $fab_pins *] {
+    if {$k % 10} continue
+    scan_arrival [get_full_name [lindex $fab_pins $k]]
+  }]]
+  set inside [expr {[mean $::slice_tree_slow] - [mean $::slice_pc_tree_slow]}]
+  set changes 0
+  dict for {leg iterm} $::scan_legs {
+    if {$leg eq "cfg"} {
+      set now [mean [lmap pin [all_registers -clock cfg_clk -clock_pins] {scan_arrival [get_full_name $pin]}]]
+      set target $fab_mean
+    } else {
+      set i [string range $leg 2 end]
+      set now [scan_arrival u_slice$i/pc_clk]
+      set target [expr {[scan_arrival u_slice$i/fab_clk] + $inside}]
+    }
+    set count [expr {int(floor(($target - $now) / $::scan_step + 0.3))}]
+    utl::info FLW 78 [format "scan_clk leg %-4s %6.1f ps against %6.1f ps, %+d buffers" $leg $now $target $count]
+    for {set k 0} {$k < $count} {incr k} {
+      delay_ahead_of $iterm $::scan_delay_cell
+      incr changes
+    }
+  }
+  return $changes
+}
+
+proc slice_pc_tree {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach type {min max} {
+    if {![regexp "pin\\(\"pc_clk\"\\).*?timing_type : ${type}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"\\)" \
+        $text -> value]} {
+      utl::error FLW 79 "$lib gives no ${type}_clock_tree_path on pc_clk"
+    }
+    lappend found $value
+  }
+  return $found
+}
+set slice_pc_tree_slow [slice_pc_tree $::env(SLICE_LIB_SLOW)]
+
+# The scan_clk port drives every mux from the west edge. A buffer beside the
+# port takes the fab_clk and cfg_clk muxes, and a spine down the west channel
+# and along the link strip takes each pc_clk mux from the buffer nearest to it.
+set scan_net [$block findNet scan_clk]
+lassign [[lindex [$scan_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set scan_root [place_buffer clk_scan_root BUFx8_ASAP7_75t_SL [um $port_x] [um $port_y]]
+set scan_loads [lmap iterm [$scan_net getITerms] {set iterm}]
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+feed $scan_root $scan_net
+set scan_root_net [drive $scan_root scan_clk_root]
+set spine_net $scan_root_net
+set spine_taps [dict create]
+set spine_y [expr {$::env(SOUTH_STRIP) / 2.0}]
+set spine_count [expr {int(ceil(([um $port_y] - $spine_y) / 75.0))}]
+for {set k 1} {$k <= $spine_count} {incr k} {
+  set spine [place_buffer clk_scan_drop_$k BUFx8_ASAP7_75t_SL [expr {$::env(SLICE_CHANNEL) / 2.0}] \
+    [expr {[um $port_y] - $k * ([um $port_y] - $spine_y) / $spine_count}]]
+  feed $spine $spine_net
+  set spine_net [drive $spine scan_clk_drop_$k]
+}
+for {set i 0} {$i < 8} {incr i} {
+  set tap [place_buffer clk_scan_spine_$i BUFx8_ASAP7_75t_SL [expr {[lindex $leaf_x $i] - 20.0}] $spine_y]
+  feed $tap $spine_net
+  set spine_net [drive $tap scan_clk_spine_$i]
+  dict set spine_taps $i $spine_net
+}
+set scan_legs [dict create]
+foreach iterm $scan_loads {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_pc_clk_mux\\?\[(\d)\\?\]} $name -> i]} {
+    $iterm connect [dict get $spine_taps $i]
+    dict set scan_legs pc$i $iterm
+  } else {
+    $iterm connect $scan_root_net
+    if {[string match u_cfg_clk_mux/* $name]} {
+      dict set scan_legs cfg $iterm
+    }
+  }
+}
+if {[dict size $scan_legs] != 9} {
+  utl::error FLW 84 "expected eight pc_clk muxes and one cfg_clk mux on scan_clk, found [dict keys $scan_legs]"
+}
+set scan_delay_cell BUFx4_ASAP7_75t_SL
+set scan_step 20.0
+set pin_step 20.0
+set group_step 20.0
+
+for {set round 0} {$round < 2} {incr round} {
+  route_and_estimate
+  set changes 0
+
+  # slice pins to the latest of them
+  set pins {}
+  for {set i 0} {$i < 8} {incr i} {
+    lappend pins [arrival u_slice$i/fab_clk slow]
+  }
+  set latest [tcl::mathfunc::max {*}$pins]
+  for {set i 0} {$i < 8} {incr i} {
+    set count [expr {int(floor(($latest - [lindex $pins $i]) / $pin_step + 0.3))}]
+    utl::info FLW 81 [format "route round %d u_slice%d/fab_clk %6.1f ps, latest %6.1f ps, %+d buffers" \
+      $round $i [lindex $pins $i] $latest $count]
+    for {set k 0} {$k < $count} {incr k} {
+      delay_ahead_of [[$block findInst u_slice$i] findITerm fab_clk] $delay_cell
+      incr changes
+    }
+  }
+
+  # branches and clock gates to the slices' registers
+  set targets [lmap time $pins {expr {$latest + [mean $slice_tree_slow]}}]
+  set clusters [sink_arrivals slow]
+  set arrivals [dict create]
+  dict for {key times} $clusters {
+    lassign $key group gate
+    if {$gate eq ""} {
+      dict lappend arrivals $group {*}$times
+    } else {
+      dict lappend arrivals $group [mean $times]
+    }
+  }
+  dict for {group times} $arrivals {
+    set now [expr {[string match *_gates $group] ? [tcl::mathfunc::max {*}$times] : [mean $times]}]
+    set count [expr {int(floor(([group_target $group $targets] - $now) / $group_step + 0.3))}]
+    utl::info FLW 82 [format "route round %d %-14s %6.1f ps, target %6.1f ps, %+d buffers" \
+      $round $group $now [group_target $group $targets] $count]
+    for {set k 0} {$k < $count} {incr k} {
+      delay_net fab_clk_$group $delay_cell
+      incr changes
+    }
+  }
+  dict for {key times} $clusters {
+    lassign $key group gate
+    if {$gate eq ""} {
+      continue
+    }
+    # each gate up to the latest gate of its branch, which the branch's own buffers moved
+    set latest_gate [tcl::mathfunc::max {*}[dict get $arrivals $group]]
+    set count [expr {int(floor(($latest_gate - [mean $times]) / $gate_step + 0.3))}]
+    for {set k 0} {$k < $count} {incr k} {
+      delay_ahead_of [$gate findITerm CLK] $delay_cell
+      incr changes
+    }
+  }
+
+  incr changes [scan_leg_round]
+  utl::info FLW 83 "route round $round: $changes delay buffers"
+  if {$changes == 0} {
+    break
+  }
+}
+if {$changes > 0} {
+  route_and_estimate
+}
+write_clock_report $reports/4_cts_clocks.rpt "tree stage, global-route estimate"
+report_to $reports/4_cts_skew_routed.rpt report_clock_skew -scenes slow -digits 1
 
 # setup and hold at both corners, before and after repair
 proc slack_summary {corner delay} {
@@ -624,10 +863,14 @@ foreach blockage [$block getBlockages] {
 
 # setup and hold repair at both corners
 # Flat timing across the hierarchy reads hold inside a block a few ps worse than
-# the block alone, so hold is repaired to 10 ps.
+# the block alone, so hold is repaired to 10 ps. Repair reads the global routes,
+# as the ECO does, with the incremental route open around its edits.
+global_route -start_incremental
+set ::top_parasitics incremental
 repair_timing -setup -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement
+global_route -end_incremental
 optimize_mirroring
 check_placement -verbose
 

@@ -5,7 +5,7 @@ set ::top_parasitics incremental
 # setup misses come from the hub's late gated clock, not from single endpoints.
 set ::eco_useful_skew 0
 source [file join [file dirname [info script]] top_route_limit.tcl]
-source [file join [file dirname [info script]] top_eco_route.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] top_vt_swap.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
 source [file join [file dirname [info script]] top_eco_design.tcl]
