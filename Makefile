@@ -20,6 +20,7 @@ model:
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # constraints and taps before routing
 early-slice: flow-ci

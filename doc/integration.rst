@@ -1,120 +1,290 @@
 Kirkland-AMX integration notes
 ==============================
 
-amx_top is delivered as one hardened block of 577.584 x 195.21 um that contains its eight slices.
-The chip carries 24 instances, four for each HBM3 stack. Each instance takes fab_clk from the chip
-spine, one pc_clk and one scheduler link per pseudo-channel from the HBM side, and configuration
-from the management domain. Port behaviour, formats and registers are given in the interface
-specification. Floorplan and clocking are derived in the specification.
+amx_top is delivered as one hardened block of 577.584 x 208.44 um that contains its eight slices and
+eight port FIFOs. The chip carries 24 instances, four for each HBM3 stack. Each instance takes
+fab_clk from the chip spine, one pc_clk and one scheduler link per pseudo-channel from the HBM side,
+and configuration from the management domain. Port behaviour, command formats and the register map
+are given in the interface specification, and floorplan and clocking are derived in the
+specification.
+
+The block is not signed off. The figures below come from the routed top of top-route-3 and the
+routed slice of slice-route-4, and each names its run. They are regenerated from a later routed
+database by ``make views`` (the views record, runs/views-1.rst for these runs) and ``make
+hold-report`` (runs/hold-buffers.rst), both of which take ``TOP_RUN`` to name the top's work folder.
+
+Outline and pins
+----------------
+
+The abstract is drawn in R0 with the origin at the lower left corner. The slices stand in a row
+along the south edge, and the client ports sit above them on the north edge, port i above slice i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 34
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um from the lower left corner)
+   * - north
+     - cl_valid, cl_cmd, cl_ready, cl_ack_valid, cl_ack_tag, cl_ack_status (472 pins)
+     - M5
+     - x 65.2 to 512.3, port i above slice i
+   * - south
+     - pc_clk, pc_rst_n, sch_cmd_valid, sch_cmd_data, sch_credit, sch_rtr_valid, sch_rtr_data,
+       sch_rtr_ready, sch_link_up, test_si_slc, test_so_slc (888 pins)
+     - M5
+     - x 13.3 to 544.6, link i and the scan pins of slice i under slice i
+   * - west
+     - reg_*, cfg_clk, cfg_rst_n, fab_rst_n, scan_clk, test_mode, test_se, test_si_top, test_so_top
+     - M4
+     - y 149.1 to 204.3
+   * - west
+     - fab_clk
+     - M4
+     - y 206.46, the northwest corner
+   * - top of the block
+     - VDD (11 straps), VSS (12 straps)
+     - M9
+     - full height, 1.6 um wide, VSS at x = 10.54 + 50k um and VDD at x = 35.54 + 50k um
+       (centre lines)
+
+The block routes signals on M2 to M7 and carries its supply grid on M1, M2 and M5 to M9, with M9
+straps every 50 um of each rail. The abstract blocks M1 to M9 over the block, so the chip routes
+nothing across it and reaches it only at its edge pins and, through V9 and the Pad layer, at its M9
+supply straps. Client and link wires meet their pins on M5 from outside the outline, and the west
+pins on M4.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS, with no switch, isolation or retention. The chip feeds
+it through bump pads on the Pad layer over the M9 straps. The static-drop analysis took the supplies
+as ideal at feed points under 16 um bump pads on a 50 um pitch for each rail, four pad rows with
+their centres at y = 29.22, 79.22, 129.22 and 179.22 um, five points along the strap under each pad,
+220 points on VDD and 240 on VSS. The points are listed in signoff/amx_top.bumps.toml, which
+flow/bump_sources.py generates from the top's grid. A chip that feeds the block at other points must
+repeat the analysis.
+
+The 3% static-drop limit of each rail is shared between the levels, because their drops add. The
+chip's own drop to the bump pads is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 40 24
+
+   * - Level
+     - Share of 3%
+     - Measured static drop, VDD / VSS
+     - Run
+   * - amx_top
+     - 2.4%
+     - 8.50% / 6.17% (missed). The committed grid solves to 1.91% / 1.42% with the macros' currents
+       alone.
+     - top-route-3, power-grid-1
+   * - amx_slice
+     - 0.6%
+     - 0.45% / 0.43%
+     - slice-route-4
+
+For the drop analysis the statement of work gives 1.5 mW for each fakeregfile_64x64 (32 in the
+block) and 1.0 mW for each fakeregfile_32x46 (8 in the block). Sign-off's power analysis on the
+workload run puts them at 7.0 mW and 6.5 mW, and both grids are sized for those figures
+(power-grid-1). The block draws 392.5 mW on the workload run at TT, 358.4 mW of it in the slices and
+port FIFOs (top sign-off of top-route-3).
+
+Dynamic drop, electromigration and crosstalk were not analysed. The kit's technology LEF has no
+current-density limits, and no noise analysis was run on either level.
 
 Clocks
 ------
 
+Each functional clock passes an amx_clock_mux at the top, which selects scan_clk while test_mode is
+1. test_mode must change only while the resets are asserted, because a change of the mux select can
+shorten a clock pulse.
+
 .. list-table::
    :header-rows: 1
-   :widths: 13 11 34 42
+   :widths: 12 10 22 28 28
 
    * - Clock
      - Frequency
      - Pin
-     - Requirement
+     - Setup / hold uncertainty
+     - Relation
    * - fab_clk
      - 1.0 GHz
-     - northwest corner, M4
-     - From the spine tap at that corner. Setup uncertainty 30 ps, hold 8 ps.
+     - west, northwest corner, M4
+     - 30 / 8 ps
+     - main clock, from the spine tap at that corner
    * - pc_clk[i]
      - 800 MHz
-     - south edge under slice i, M5
-     - From the HBM PHY, asynchronous to fab_clk and to the other links. Setup uncertainty 30 ps,
-       hold 8 ps.
+     - south, under slice i, M5
+     - 30 / 8 ps
+     - from the HBM PHY, asynchronous to fab_clk and to each other
    * - cfg_clk
      - 100 MHz
-     - west edge
-     - Asynchronous. Setup uncertainty 300 ps, hold 8 ps.
+     - west, M4
+     - 300 / 8 ps
+     - asynchronous
    * - scan_clk
      - 100 MHz
-     - west edge
-     - Shift only. Setup uncertainty 300 ps, hold 8 ps.
+     - west, M4
+     - 300 / 8 ps
+     - scan shift only
 
-The block is built to a fab_clk insertion of at most 600 ps with at most 100 ps skew across both
-levels, and to a pc_clk insertion of at most 350 ps with at most 80 ps skew within a slice. The chip
-spine balances fab_clk against this insertion. The measured figures come from the routed databases
-and are listed in the README with the run that made them.
+The insertion below runs from the block's clock pin to every sink, the slices' registers and the
+SRAM clock pins included, at each corner without a driver at the pin (runs: top-route-3 and
+slice-route-4, views-1). The min and max clock_tree_path of the top's Liberty views stop at the
+slices' clock pins instead, which puts fab_clk's minimum at 428.9 ps at SS and pc_clk at 25 to 49
+ps, so clock planning must use the figures below.
 
-The functional mode has test_mode and test_se at 0, and the scan shift mode has both at 1. Each
-clock passes a plain multiplexer (amx_clock_mux) controlled by test_mode, and a change of test_mode
-can shorten a clock pulse. test_mode must therefore change only while the resets are asserted.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 18 18 22
+
+   * - Clock
+     - Mode
+     - SS, ps
+     - TT, ps
+     - FF, ps
+     - Mean at the top's registers, SS / TT / FF
+   * - fab_clk
+     - func
+     - 604.2 to 915.4
+     - 494.5 to 747.6
+     - 431.0 to 653.4
+     - 705.4 / 565.9 / 490.1
+   * - pc_clk[i]
+     - func
+     - 161.8 to 188.4
+     - 123.8 to 144.0
+     - 102.6 to 119.7
+     - none at the top
+   * - cfg_clk
+     - func
+     - 78.3 to 85.7
+     - 58.3 to 63.7
+     - 46.8 to 51.2
+     - 82.0 / 60.9 / 48.8
+   * - scan_clk
+     - shift
+     - 109.6 to 936.7
+     - 81.2 to 764.1
+     - 64.6 to 666.9
+     - 685.2 / 550.0 / 476.1
+
+The latest fab_clk sinks are the port FIFOs' clock pins (915.4 ps at SS in column 3), and at SS the
+earliest are inside slice 4. Against the statement of work's 600 ps of insertion and 100 ps of skew
+across the hierarchy, the block misses both. Sign-off also reads a 151.2 ps spread of fab_clk over
+the port registers at SS (top-route-3), and the listed open items of the README give the cause.
+
+The port budgets below count from the mean clock arrival at the top's own registers, given in the
+last column. The chip's registers at the far end of the client and register ports must therefore be
+clocked at the block's pin arrival plus that mean, and a chip register clocked earlier or later
+takes the difference from the chip's side of the budget. The top has no pc_clk register of its own,
+since each link runs straight to its slice, so the link budgets count from the pc_clk pin itself,
+and the scheduler's registers of link i are balanced against the arrival at pc_clk[i]. The slice's
+own insertion to its link registers lies inside the block's side of those budgets. No path runs
+between two instances of the block, so the chip need not balance one instance's pins against
+another's.
+
+Port timing
+-----------
+
+Each budget is the part of the period that the chip may take, counted from the mean clock arrival at
+the top's registers of that clock, or from the pin for pc_clk, as the section Clocks explains. The
+block was closed with a BUFx4_ASAP7_75t_R driving each input and 10 fF on each output. A chip driver
+must be no weaker and a load no larger, or the block must be timed again with the chip's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 18 18
+
+   * - Interface
+     - Pins
+     - Clock
+     - func, in / out
+     - shift, in / out
+   * - Client
+     - cl_*, north
+     - fab_clk
+     - 450 / 450 ps
+     - 3.0 / 3.0 ns on scan_clk
+   * - Scheduler link
+     - sch_*, south, link i on pc_clk[i]
+     - pc_clk[i]
+     - 500 / 440 ps
+     - 3.0 / 3.0 ns on scan_clk
+   * - Register
+     - reg_*, west
+     - cfg_clk
+     - 4.0 / 4.0 ns
+     - 3.0 / 3.0 ns on scan_clk
+   * - Test
+     - test_se, test_si_*, test_so_*
+     - scan_clk
+     - static
+     - 3.0 / 3.0 ns
+
+The minimum delay of every port is 0 ps from the same reference. The resets are asynchronous and
+have no budget. In the functional mode test_mode and test_se are 0 and the scan pins hold still.
+
+The constraints that the integrator reads are written for each mode and corner
+(build/views/amx_top/amx_top_MODE_CORNER.sdc). They hold the clocks, uncertainty, case analysis and
+port budgets, with each budget turned into a delay at the block's pin by the mean arrival of that
+corner, and no driving cell or load. The block's own constraints (constraints/amx_top.sdc with
+SIGNOFF_MODE set to func or shift) stay the reference for the block's internal paths.
 
 Resets
 ------
 
 All three resets are active low and asynchronous. Each is synchronized inside the block, for both
 assertion and release, by two flops of each clock that uses it. A reset must be held for at least 8
-cycles of the slowest clock that receives it, with the clocks running.
+cycles of the slowest clock that receives it, with the clocks running. Inside the block each reset
+pin reaches only reset synchronizers, within 1.0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 20 30
+   :widths: 16 20 20 44
 
    * - Reset
      - Received by
      - Minimum width
-     - Takes down
+     - Effect of this reset alone
    * - fab_rst_n
-     - fab_clk and all pc_clk
+     - fab_clk and every pc_clk
      - 10 ns (8 pc_clk cycles)
-     - the whole block and all links
+     - All fab_clk logic of both levels, registers and status counters included. cl_ready is low,
+       commands accepted and not acknowledged get no acknowledge, and all eight links go down.
    * - pc_rst_n[i]
      - pc_clk[i] and fab_clk
      - 10 ns (8 pc_clk cycles)
-     - link i only
+     - Link i goes down and its commands are acknowledged with link_down. The other links run on.
    * - cfg_rst_n
      - cfg_clk
      - 80 ns (8 cfg_clk cycles)
-     - the cfg_clk side of the register port
+     - The cfg_clk side of the register port. An access in progress may complete on the fab_clk side
+       and its answer is dropped. The registers keep their values.
 
-The resets may be asserted and released in any order and at any time relative to each other. At
-power-up all three are asserted together, with the clocks running. Inside the block each reset pin
-reaches only reset synchronizers, within 1.0 ns.
+At power-up all three resets are asserted together, with the clocks running and test_mode at 0. They
+may then be released in any order. Link i comes up once both fab_rst_n and pc_rst_n[i] are released,
+with 16 credits and sequence number 0, and sch_link_up[i] rises no earlier than the third pc_clk[i]
+edge after the fab_clk end leaves reset. cl_ready rises a few cycles after fab_rst_n is released,
+since CTRL.enable resets to 1. A reset of one domain may be applied at any time later, and the
+outcome at each port is given in the interface specification, section Resets.
 
-Port timing
------------
+Register port
+-------------
 
-The block is constrained with the budgets below. Each input is assumed to be driven by a
-BUFx4_ASAP7_75t_R and each output to drive 10 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 18 18 18
-
-   * - Interface
-     - Pins
-     - Clock
-     - Input delay
-     - Output delay
-   * - Client
-     - cl_*, north edge, port i above slice i
-     - fab_clk
-     - 450 ps
-     - 450 ps
-   * - Scheduler link
-     - sch_*, pc_rst_n[i], south edge, link i under slice i
-     - pc_clk[i]
-     - 500 ps
-     - 440 ps
-   * - Register
-     - reg_*, west edge
-     - cfg_clk
-     - 4.0 ns
-     - 4.0 ns
-   * - Test
-     - test_se, test_si_*, test_so_* (top chains west, slice chains south)
-     - scan_clk
-     - 3.0 ns
-     - 3.0 ns
-
-The client ports cross a channel to their NoC bridges. The client must take an acknowledge in any
-cycle, because cl_ack_valid has no ready. A 64-byte command is sent with address bit 0 clear.
+The management domain drives the four-phase protocol of the interface specification, section
+Register port, on cfg_clk. reg_addr, reg_write and reg_wdata must stay stable from the rise of
+reg_req until reg_ack rises, and a new request starts only after reg_ack has fallen. The access
+takes several cfg_clk cycles, depending on the phase of the two clocks, and the port has no
+time-out. The hash is changed in this order: CTRL.enable is written to 0, STATUS is read until idle
+is 1, the masks are written, and CTRL.enable is written to 1. The register map is given in the
+interface specification.
 
 Scheduler obligations
 ---------------------
@@ -123,7 +293,7 @@ The scheduler must follow the scheduler rules of the interface specification, se
 link. For the scheduler design they mean:
 
 - Its command queue holds at least 16 commands per link, since the link starts with 16 credits at
-  each link-up and needs no ready.
+  each link-up and has no ready.
 - It keeps the retires that name one entry (table, way, bucket) in command order on their way back,
   while it may execute and retire different entries in any order.
 - It executes a merge with the newest access of the named entry and a RAW read after the named
@@ -132,71 +302,101 @@ link. For the scheduler design they mean:
 - It drops all state of a link when sch_link_up falls, sends neither retire nor credit while it is
   low, and expects sequence number 0 after it rises.
 
-A link that is down does not stop the block. Its commands are acknowledged to the clients with
-link_down status and are not sent, and the count of commands that will get no retire is kept in the
-discarded counter of the slice.
-
-Register port
--------------
-
-The management domain drives the four-phase protocol of the interface specification, section
-Register port, on cfg_clk. reg_addr, reg_write and reg_wdata must stay stable from the rise of
-reg_req until reg_ack rises, and a new request starts only after reg_ack has fallen. The block holds
-the request and its answer across the crossing until the far side has seen them, so the access time
-is several cfg_clk cycles and depends on the phase of the two clocks. The port has no time-out.
-
-The hash is changed in this order: CTRL.enable is written to 0, STATUS is read until idle is 1, the
-masks are written, and CTRL.enable is written to 1.
-
-Power
------
-
-The block has one supply domain. Its supply pins are on M9, on straps every 50 um under 16 um bump
-pads on a 50 um pitch for each rail. Of the 3% static IR-drop limit, 2.0% is for the top and 1.0%
-for the inside of a slice, with the bump pads taken as ideal supply points. For IR analysis each
-fakeregfile_64x64 draws 1.5 mW (32 in the block) and each fakeregfile_32x46 1.0 mW (8 in the block).
-Sign-off's power analysis, from its own activity, puts them at 7.0 mW and 6.5 mW, and the power grids
-of both levels are sized for those figures (runs: power-grid-1, slice-route-4).
+A link that is down does not stop the block. Its commands are acknowledged with link_down status and
+are not sent, and the slice's discarded counter keeps the count of commands that will get no retire.
 
 Scan
 ----
 
-The block has 72 scan chains, eight at the top on test_si_top and test_so_top and eight in each
-slice on test_si_slc[8i+7:8i] and test_so_slc[8i+7:8i]. They shift on scan_clk with test_mode and
-test_se at 1. Clock gates are transparent while test_se is 1.
+The block has full scan with clock gating: 72 chains, eight at the top and eight in each slice.
+Every chain stays within one clock domain, so no chain has a lockup latch. Each scan flop passes its
+value on from QN, so alternate flops of a chain hold the shifted bit inverted. Every chain has an
+even length, and its output repeats its input delayed by its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - Chains
+     - Clock domain
+     - Length
+     - Pins
+   * - top chains 0 and 2 to 7
+     - fab_clk
+     - 1,648 (chain 7: 1,642)
+     - test_si_top[k], test_so_top[k], west
+   * - top chain 1
+     - cfg_clk
+     - 88
+     - test_si_top[1], test_so_top[1], west
+   * - slice i, chains 0 and 2 to 7
+     - fab_clk
+     - 650 (chain 7: 648)
+     - test_si_slc[8i+k], test_so_slc[8i+k], south under slice i
+   * - slice i, chain 1
+     - pc_clk
+     - 286
+     - test_si_slc[8i+1], test_so_slc[8i+1], south under slice i
+
+To shift, test_mode is set to 1 while the resets are asserted, so that every clock mux passes
+scan_clk, and test_se is then held at 1, which also opens every clock gate. The chains shift on the
+rising edge of scan_clk at up to 100 MHz with the 3.0 ns port budgets above. The longest chain takes
+1,648 cycles to load. Every chain shifts in simulation of the final netlists of both levels (run:
+scan-shift-4, on slice-route-3 and top-route-3). Shift-mode hold at the top and between each slice's
+pc_clk and fab_clk registers is still missed (up to -619.5 ps at SS, top-route-3), so the block's
+shift timing is not signed off. The capture mode is not a signed-off mode, and patterns must mask
+captures across clock domains, as the register port's crossing.
 
 Hand-off views
 --------------
 
-Each level is handed off as the views below, written from its routed database. The slice views are
-used by the top and need not leave the block unless the chip flow times the slices flat.
+``make views`` writes both levels' views under build/views/LEVEL/ from the routed databases, and its
+record (runs/views-1.rst) lists each file with its size and header line. ``TOP_RUN`` names the top's
+work folder under build/flow, ``HANDOFF_SLICE`` and ``HANDOFF_TOP`` name results folders directly,
+and ``HANDOFF_LABEL_SLICE`` and ``HANDOFF_LABEL_TOP`` give the run names that the records carry. The
+slice views are used by the top and need not leave the block unless the chip times the slices flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 18 42 40
 
    * - View
-     - amx_top
-     - amx_slice
+     - Files
+     - Content
    * - GDS
-     - Full layout, slices included.
-     - Full layout.
+     - LEVEL.gds
+     - The flow's stream of the level with the kit's cells. The top's carries the handed-off slice
+       layout in place of the slice that the flow merged, once the slice's abstract is shown to be
+       the one the top was built with. The SRAMs are empty cells, since the kit has no layout for
+       them.
    * - LEF
-     - Abstract with signal pins on the north, south and west edges and supply pins on M9.
-     - Abstract with signal pins on the north and south edges (M5) and supply pins on M6.
+     - LEVEL.lef
+     - Abstract with the signal pins, the supply pins on their layers (M9 at the top, M6 in the
+       slice) and every occupied layer blocked over the outline.
    * - Liberty
-     - Timing model for each corner (SS, TT, FF), one corner per session.
-     - Timing model for each corner, used by the top.
+     - LEVEL_MODE_CORNER.lib, modes func and shift, corners ss, tt and ff
+     - Timing model from the extracted parasitics of one corner, written in a session with that
+       corner alone. The top's reads the slice's of the same mode and corner. The models carry no
+       timing derate, and their comment gives the source, the mean clock arrivals and the ports
+       whose arcs pass an SRAM.
    * - Netlist
-     - Final Verilog, with the slices as instances.
-     - Final Verilog.
+     - LEVEL.v, LEVEL_pg.v
+     - The routed netlist with its scan chains, without fill, decap and tap cells, and the
+       power-aware netlist with every cell and its supply connections.
    * - SPEF
-     - Extracted parasitics for each corner.
-     - Extracted parasitics for each corner.
+     - LEVEL_CORNER.spef
+     - Extracted parasitics of each corner, as the final stage wrote them. The kit has one
+       extraction rule set, so the three files hold the same values.
    * - SDC
-     - constraints/amx_top.sdc, with SIGNOFF_MODE set to func or shift.
-     - constraints/amx_slice.sdc, with SIGNOFF_MODE set to func or shift.
+     - LEVEL_MODE_CORNER.sdc
+     - The integrator's constraints described under Port timing.
+   * - Database
+     - LEVEL.odb
+     - Copy of the routed database.
 
-The Liberty views are written from constraints without the input driving cell, because the timing
-model would fold it into every arc. The SRAMs have only typical timing views and carry a 10% derate
-each way. All timing figures that rest on them are estimates.
+The flow's GDS of top-route-3 holds the slice of slice-route-3 (274,306 shapes), and the views
+replace it with slice-route-4 (274,370 shapes). The two differ only in the slice's power grid, and
+the slice's abstract, pins and supply pins, is the same in both. The SRAMs (fakeregfile_64x64 and
+fakeregfile_32x46) have a typical timing view only. The block's own timing gives them a 10% derate
+each way and calls every figure that rests on them an estimate. No port arc of either level's models
+passes an SRAM data pin, and the SRAMs' part of the clock insertion is their pin load alone.

@@ -1,0 +1,1 @@
+/^  PIN fab_clk$/,/^  END fab_clk$/s/LAYER M5 ;/LAYER M4 ;/
