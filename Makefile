@@ -35,7 +35,8 @@ early-top: place-slice
 # and the four-state simulation of both synthesized netlists
 ci: mutants flow-ci early-slice early-top fourstate fourstate-reject
 
-signoff:
+# both levels built from the committed files, then judged
+signoff: route-top
 	$(SIGNOFF) run signoff/amx_slice.toml
 	$(SIGNOFF) run signoff/amx_top.toml
 

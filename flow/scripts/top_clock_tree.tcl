@@ -585,6 +585,7 @@ proc route_and_estimate {} {
   detailed_placement
   global_route -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
 }
 
 set added_delays 0
@@ -627,14 +628,14 @@ proc scan_arrival {pin} {
   return [expr {[dict get $times scan_clk slow] * 1e12}]
 }
 
-proc scan_leg_round {} {
+proc scan_leg_counts {} {
   set fab_pins [all_registers -clock fab_clk -clock_pins]
   set fab_mean [mean [lmap k [lsearch -all $fab_pins *] {
     if {$k % 10} continue
     scan_arrival [get_full_name [lindex $fab_pins $k]]
   }]]
   set inside [expr {[mean $::slice_tree_slow] - [mean $::slice_pc_tree_slow]}]
-  set changes 0
+  set counts [dict create]
   dict for {leg iterm} $::scan_legs {
     if {$leg eq "cfg"} {
       set now [mean [lmap pin [all_registers -clock cfg_clk -clock_pins] {scan_arrival [get_full_name $pin]}]]
@@ -646,12 +647,9 @@ proc scan_leg_round {} {
     }
     set count [expr {int(floor(($target - $now) / $::scan_step + 0.3))}]
     utl::info FLW 78 [format "scan_clk leg %-4s %6.1f ps against %6.1f ps, %+d buffers" $leg $now $target $count]
-    for {set k 0} {$k < $count} {incr k} {
-      delay_ahead_of $iterm $::scan_delay_cell
-      incr changes
-    }
+    dict set counts $leg $count
   }
-  return $changes
+  return $counts
 }
 
 proc slice_pc_tree {lib} {
@@ -723,6 +721,11 @@ for {set round 0} {$round < 2} {incr round} {
   route_and_estimate
   set changes 0
 
+  # Everything is measured before the first edit, since a new buffer has no
+  # route and so no parasitics until the next round.
+  set clusters [sink_arrivals slow]
+  set scan_counts [scan_leg_counts]
+
   # slice pins to the latest of them
   set pins {}
   for {set i 0} {$i < 8} {incr i} {
@@ -741,7 +744,6 @@ for {set round 0} {$round < 2} {incr round} {
 
   # branches and clock gates to the slices' registers
   set targets [lmap time $pins {expr {$latest + [mean $slice_tree_slow]}}]
-  set clusters [sink_arrivals slow]
   set arrivals [dict create]
   dict for {key times} $clusters {
     lassign $key group gate
@@ -775,7 +777,12 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 
-  incr changes [scan_leg_round]
+  dict for {leg count} $scan_counts {
+    for {set k 0} {$k < $count} {incr k} {
+      delay_ahead_of [dict get $scan_legs $leg] $scan_delay_cell
+      incr changes
+    }
+  }
   utl::info FLW 83 "route round $round: $changes delay buffers"
   if {$changes == 0} {
     break
