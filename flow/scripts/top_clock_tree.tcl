@@ -494,126 +494,14 @@ read_sdc $::env(SDC_FILE)
 utl::info FLW 74 "SDC read with propagated clocks in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 
-# clock reports at both corners
-# The tree is complete here, and repair leaves clock nets alone.
-# Register clock pins count as the tree's sinks. The slices' registers are read
-# as their pin's arrival plus the spread of their own tree from the view.
-proc write_clock_report {file label} {
-  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set out [open $file a]
-  puts $out "# $label"
-  foreach corner {slow fast} {
-    foreach clock $functional_clocks {
-      if {![dict exists $latencies $clock]} {
-        puts $out [format "%-5s %-8s no register sinks" $corner $clock]
-        continue
-      }
-      set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners $corner] * 1e12}}]
-      puts $out [format "%-5s %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps  skew %5.1f ps" \
-        $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-        [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
-    }
-    dict for {branch times} [branch_arrivals $corner] {
-      puts $out [format "%-5s fab_clk  %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps" \
-        $corner $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
-    }
-
-    # across the hierarchy
-    set top_times [lmap {pin corners} [dict get $latencies fab_clk] {expr {[dict get $corners $corner] * 1e12}}]
-    set low [tcl::mathfunc::min {*}$top_times]
-    set high [tcl::mathfunc::max {*}$top_times]
-    lassign [set ::slice_tree_$corner] spread_min spread_max
-    for {set i 0} {$i < 8} {incr i} {
-      set pin_time [arrival u_slice$i/fab_clk $corner]
-      set first [expr {$pin_time + $spread_min}]
-      set last [expr {$pin_time + $spread_max}]
-      puts $out [format "%-5s fab_clk  u_slice%d pin %6.1f ps  registers %6.1f to %6.1f ps" $corner $i $pin_time $first $last]
-      set low [expr {min($low, $first)}]
-      set high [expr {max($high, $last)}]
-    }
-    puts $out [format "%-5s fab_clk  hierarchy insertion min %6.1f  max %6.1f ps  skew %5.1f ps (limits 600 and 100 at SS)" \
-      $corner $low $high [expr {$high - $low}]]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    # Only the clock pins (rclk, wclk, fab_clk, pc_clk) are read: each arrival reads
-    # the path tags, which print the flow mode's register-list exceptions, and the
-    # clock report took 22 minutes when it read every input pin of the slices.
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin direction] ne "input" || ![string match *clk [get_property $pin lib_pin_name]]} {
-        continue
-      }
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-        if {$clock in $functional_clocks} {
-          puts $out [format "%-8s macro pin %-44s arrival slow %6.1f  fast %6.1f ps" $clock [get_full_name $pin] \
-            [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
-        }
-      }
-    }
-  }
-  close $out
-}
-set reports $::env(REPORTS_DIR)
-file delete $reports/4_cts_clocks.rpt
-write_clock_report $reports/4_cts_clocks.rpt "tree stage, placement estimate"
-report_to $reports/4_cts_skew.rpt report_clock_skew -scenes slow -digits 1
-
-write_db $::env(RESULTS_DIR)/4_cts_tree.odb
-
-# balance on global routes
-# Placement estimates time every clock wire on M5, and the routed tree of
-# top-route-3 came out 80 to 210 ps later than that. Global routes put each net
-# on the layers it will be routed on, and read the routed arrivals within about
-# 5% there, so the tree is balanced again on them. Each round routes the top
-# afresh, measures at SS, and only adds delay buffers, which are timed at the
-# next round's route.
-# The tree builder gives each gated branch's root net double spacing, over 700
-# nets here, and with those rules one global route of the top ran single-threaded
-# for over 90 minutes. Clock nets route at the default rule, as in the global
-# route stage.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-set_thread_count $::env(NUM_CORES)
-source $::env(FASTROUTE_TCL)
-proc route_and_estimate {} {
-  detailed_placement
-  global_route -congestion_iterations 10 -allow_congestion
-  estimate_parasitics -global_routing
-  sta::worst_slack_cmd max
-}
-
 set added_delays 0
 proc delay_ahead_of {iterm master} {
   set source [$iterm getNet]
-  set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set buffer [place_buffer clk_route_delay_[incr ::added_delays] $master [um $x] [um $y]]
+  set buffer [place_buffer clk_scan_delay_[incr ::added_delays] $master [um $x] [um $y]]
   feed $buffer $source
   $iterm disconnect
-  $iterm connect [drive $buffer clock_route_delay_$::added_delays]
-}
-
-# A net's new driver goes in front of its present one, so the net keeps its name.
-proc delay_net {name master} {
-  set driver [net_driver $name]
-  set output ""
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  lassign [$driver getLocation] x y
-  set buffer [place_buffer clk_route_delay_[incr ::added_delays] $master [um $x] [um $y]]
-  set net [[ord::get_db_block] findNet $name]
-  $output disconnect
-  feed $buffer [drive $driver clock_route_delay_$::added_delays]
-  [$buffer findITerm Y] connect $net
+  $iterm connect [drive $buffer scan_clk_delay_$::added_delays]
 }
 
 # scan_clk at each clock mux's test input
@@ -714,85 +602,88 @@ if {[dict size $scan_legs] != 9} {
 }
 set scan_delay_cell BUFx4_ASAP7_75t_SL
 set scan_step 20.0
-set pin_step 20.0
-set group_step 20.0
-
-for {set round 0} {$round < 2} {incr round} {
-  route_and_estimate
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set changes 0
-
-  # Everything is measured before the first edit, since a new buffer has no
-  # route and so no parasitics until the next round.
-  set clusters [sink_arrivals slow]
-  set scan_counts [scan_leg_counts]
-
-  # slice pins to the latest of them
-  set pins {}
-  for {set i 0} {$i < 8} {incr i} {
-    lappend pins [arrival u_slice$i/fab_clk slow]
-  }
-  set latest [tcl::mathfunc::max {*}$pins]
-  for {set i 0} {$i < 8} {incr i} {
-    set count [expr {int(floor(($latest - [lindex $pins $i]) / $pin_step + 0.3))}]
-    utl::info FLW 81 [format "route round %d u_slice%d/fab_clk %6.1f ps, latest %6.1f ps, %+d buffers" \
-      $round $i [lindex $pins $i] $latest $count]
-    for {set k 0} {$k < $count} {incr k} {
-      delay_ahead_of [[$block findInst u_slice$i] findITerm fab_clk] $delay_cell
-      incr changes
-    }
-  }
-
-  # branches and clock gates to the slices' registers
-  set targets [lmap time $pins {expr {$latest + [mean $slice_tree_slow]}}]
-  set arrivals [dict create]
-  dict for {key times} $clusters {
-    lassign $key group gate
-    if {$gate eq ""} {
-      dict lappend arrivals $group {*}$times
-    } else {
-      dict lappend arrivals $group [mean $times]
-    }
-  }
-  dict for {group times} $arrivals {
-    set now [expr {[string match *_gates $group] ? [tcl::mathfunc::max {*}$times] : [mean $times]}]
-    set count [expr {int(floor(([group_target $group $targets] - $now) / $group_step + 0.3))}]
-    utl::info FLW 82 [format "route round %d %-14s %6.1f ps, target %6.1f ps, %+d buffers" \
-      $round $group $now [group_target $group $targets] $count]
-    for {set k 0} {$k < $count} {incr k} {
-      delay_net fab_clk_$group $delay_cell
-      incr changes
-    }
-  }
-  dict for {key times} $clusters {
-    lassign $key group gate
-    if {$gate eq ""} {
-      continue
-    }
-    # each gate up to the latest gate of its branch, which the branch's own buffers moved
-    set latest_gate [tcl::mathfunc::max {*}[dict get $arrivals $group]]
-    set count [expr {int(floor(($latest_gate - [mean $times]) / $gate_step + 0.3))}]
-    for {set k 0} {$k < $count} {incr k} {
-      delay_ahead_of [$gate findITerm CLK] $delay_cell
-      incr changes
-    }
-  }
-
-  dict for {leg count} $scan_counts {
+  dict for {leg count} [scan_leg_counts] {
     for {set k 0} {$k < $count} {incr k} {
       delay_ahead_of [dict get $scan_legs $leg] $scan_delay_cell
       incr changes
     }
   }
-  utl::info FLW 83 "route round $round: $changes delay buffers"
   if {$changes == 0} {
     break
   }
 }
-if {$changes > 0} {
-  route_and_estimate
+estimate_parasitics -placement
+
+# clock reports at both corners
+# The tree is complete here, and repair leaves clock nets alone.
+# Register clock pins count as the tree's sinks. The slices' registers are read
+# as their pin's arrival plus the spread of their own tree from the view.
+proc write_clock_report {file label} {
+  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set out [open $file a]
+  puts $out "# $label"
+  foreach corner {slow fast} {
+    foreach clock $functional_clocks {
+      if {![dict exists $latencies $clock]} {
+        puts $out [format "%-5s %-8s no register sinks" $corner $clock]
+        continue
+      }
+      set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners $corner] * 1e12}}]
+      puts $out [format "%-5s %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps  skew %5.1f ps" \
+        $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+    dict for {branch times} [branch_arrivals $corner] {
+      puts $out [format "%-5s fab_clk  %-8s sinks %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps" \
+        $corner $branch [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
+
+    # across the hierarchy
+    set top_times [lmap {pin corners} [dict get $latencies fab_clk] {expr {[dict get $corners $corner] * 1e12}}]
+    set low [tcl::mathfunc::min {*}$top_times]
+    set high [tcl::mathfunc::max {*}$top_times]
+    lassign [set ::slice_tree_$corner] spread_min spread_max
+    for {set i 0} {$i < 8} {incr i} {
+      set pin_time [arrival u_slice$i/fab_clk $corner]
+      set first [expr {$pin_time + $spread_min}]
+      set last [expr {$pin_time + $spread_max}]
+      puts $out [format "%-5s fab_clk  u_slice%d pin %6.1f ps  registers %6.1f to %6.1f ps" $corner $i $pin_time $first $last]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+    }
+    puts $out [format "%-5s fab_clk  hierarchy insertion min %6.1f  max %6.1f ps  skew %5.1f ps (limits 600 and 100 at SS)" \
+      $corner $low $high [expr {$high - $low}]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    # Only the clock pins (rclk, wclk, fab_clk, pc_clk) are read: each arrival reads
+    # the path tags, which print the flow mode's register-list exceptions, and the
+    # clock report took 22 minutes when it read every input pin of the slices.
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input" || ![string match *clk [get_property $pin lib_pin_name]]} {
+        continue
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {$clock in $functional_clocks} {
+          puts $out [format "%-8s macro pin %-44s arrival slow %6.1f  fast %6.1f ps" $clock [get_full_name $pin] \
+            [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+        }
+      }
+    }
+  }
+  close $out
 }
-write_clock_report $reports/4_cts_clocks.rpt "tree stage, global-route estimate"
-report_to $reports/4_cts_skew_routed.rpt report_clock_skew -scenes slow -digits 1
+set reports $::env(REPORTS_DIR)
+file delete $reports/4_cts_clocks.rpt
+write_clock_report $reports/4_cts_clocks.rpt "tree stage, placement estimate"
+report_to $reports/4_cts_skew.rpt report_clock_skew -scenes slow -digits 1
 
 # setup and hold at both corners, before and after repair
 proc slack_summary {corner delay} {
@@ -870,14 +761,10 @@ foreach blockage [$block getBlockages] {
 
 # setup and hold repair at both corners
 # Flat timing across the hierarchy reads hold inside a block a few ps worse than
-# the block alone, so hold is repaired to 10 ps. Repair reads the global routes,
-# as the ECO does, with the incremental route open around its edits.
-global_route -start_incremental
-set ::top_parasitics incremental
+# the block alone, so hold is repaired to 10 ps.
 repair_timing -setup -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental
 optimize_mirroring
 check_placement -verbose
 

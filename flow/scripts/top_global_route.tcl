@@ -35,3 +35,22 @@ proc repair_timing {args} {
 }
 
 source [file join [file dirname [info script]] global_route.tcl]
+
+# fab_clk on global routes
+# The tree stage balances on placement parasitics, which time every clock wire
+# on M5. Global routes put each net on its layers, so the same figures are
+# written here to compare the tree stage's estimate with them.
+set out [open $reports/5_1_grt_clocks.rpt w]
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach corner $corners {
+  set times [lmap {pin corner_times} [dict get $latencies fab_clk] {expr {[dict get $corner_times $corner] * 1e12}}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $out [format "%-5s fab_clk  top registers %5d  insertion min %6.1f  max %6.1f  mean %6.1f ps  skew %5.1f ps" \
+    $corner [llength $times] $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+  for {set i 0} {$i < 8} {incr i} {
+    set pin_times [::clock_arrival::at_vertex [lindex [[get_pins u_slice$i/fab_clk] vertices] 0] rise 1]
+    puts $out [format "%-5s fab_clk  u_slice%d pin %6.1f ps" $corner $i [expr {[dict get $pin_times fab_clk $corner] * 1e12}]]
+  }
+}
+close $out
