@@ -22,8 +22,8 @@ and scaled by 1.0/1.25. The goal is 6.4, which needs every link busy in every pc
      - 1
      - 6.3415
 
-Sign-off runs the bench with seed 1. The figure moves with the random start offsets, which the seed
-picks, far more than with the egress depth.
+These runs measured one draw of offsets, which the simulator's seed picked (seed 1 in sign-off). The
+figure moves with the offsets far more than with the egress depth.
 
 Diagnosis
 ---------
@@ -50,6 +50,69 @@ at every bucket they pass. About one read bucket in a slice was full at any time
 
 A round-robin accept at the lanes in place of the oldest grant was tried on a copy and gave
 5.76, 6.12, 6.22, 5.22, 6.34 and 6.37 for seeds 1 to 6, no better, and was dropped.
+
+Lowest of four draws
+--------------------
+
+Since one draw of offsets decided the figure, the workload run now measures four draws and prints the
+lowest as FIGURE commands_per_cycle, with a note line for each draw. Draw k of a run with seed s
+reseeds the generator with 4s + k before it picks its eight offsets and its write mix, so sign-off's
+seed 1 gives draw seeds 4 to 7, and another run seed gives four other draws. Each draw starts from
+empty tables, sends for 250 cycles before its window opens, and is drained before the next one. The
+window is 800 pc_clk cycles per link, half the earlier one, so the run simulates 6 us instead of 3 us.
+Run side by side on the same machine, the workload run took 4.9 s against 2.2 s before, which puts
+the bench's twelve runs at about 37 s together. In two sign-off runs on the loaded machine they took
+38 s and 41 s, and the second drew sign-off's note that over 40 s makes gatesim and mutants slow.
+
+``signoff run signoff/amx_top.toml --only lock,design,bench -j 4`` on the RTL of d0ef163 (unchanged at
+9b5887e)::
+
+   note: workload seed 6 offsets 78976907e 80804e004 7d00fff6f d77de96e6 55d3d8212 83351bac7 e60720ff1 9bfe75aa9
+   note: workload seed 6 links 772 770 776 750 777 773 770 773 in 800 pc_clk cycles, commands_per_cycle 6.1610
+   note: workload lowest of 4 draws at seed 6
+   FIGURE commands_per_cycle 6.1610
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run seed
+     - Draw seeds
+     - commands_per_cycle by draw
+     - Figure
+   * - d0ef163
+     - 1 (sign-off)
+     - 4 to 7
+     - 6.3960, 6.2910, 6.1610, 6.3950
+     - 6.1610
+   * - d0ef163
+     - 2
+     - 8 to 11
+     - 6.3480, 6.2790, 6.3870, 6.3970
+     - 6.2790
+   * - d0ef163
+     - 3
+     - 12 to 15
+     - 6.2340, 6.3960, 6.3380, 6.1950
+     - 6.1950
+
+None of the twelve draws reaches 6.4, which needs all 800 cycles of every link busy. The best ones
+lose one command on some links (799 of 800). Sign-off's figure falls from 6.3415 to 6.1610 with
+nothing changed in the RTL, so the earlier figure was a favourable draw.
+
+Two effects are left in the figure. The offsets and mix of a draw depend on its seed alone, but its
+rate also moves with the clock phases and arbiter state at the start of its window. A trial build
+that ran draws 8 to 15 in one run gave 6.2990, 6.3970, 6.3390 and 6.2770 for seeds 12 to 15, up to
+0.08 away from the table. The rate also depends on the window length, since some streams meet only
+after several hundred cycles. With a 1,000-cycle window seeds 4 to 7 gave 6.3952, 6.1240, 6.2368 and
+6.3976, so seed 5 fell from 6.2910 to 6.1240, and in the trial build seed 14 gave 6.1310 over 1,600
+cycles against 6.3390 over 800. A longer window was not kept, because it would bring the bench's runs
+past 40 s together.
+
+Mutants with this bench (``--only lock,design,bench,coverage,mutants``) are as before. The top's are
+all caught, 30 of 30 and 20 of 20 in control logic. The slice's draw has 29 of 30 and 19 of 20, and its
+two survivors are the same, the inverted merged bit of the slice acknowledge (ack_status[1]) and the
+generation clock-gate enable of one entry stuck off during link reset.
 
 Open
 ----

@@ -61,6 +61,8 @@ module amx_tb;
   localparam logic [15:0] REG_CTRL = 16'h000;
   localparam logic [15:0] REG_STATUS = 16'h004;
   localparam int IN_FLIGHT_LIMIT = SLOTS + PORT_FIFO_DEPTH + 2;
+  localparam int WORKLOAD_DRAWS = 4;
+  localparam int WORKLOAD_WINDOW = 800;
 
   string test_name;
   real period_ns;

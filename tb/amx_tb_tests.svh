@@ -5,17 +5,30 @@ function automatic bit contains(logic [35:0] list[$], logic [35:0] value);
   return 0;
 endfunction
 
-task automatic test_workload();
-  logic [35:0] base;
-  set_policy(2, 0, 4, 0, 1'b0);
+// one draw of stream offsets and write mix, measured from empty tables
+task automatic workload_draw(int seed, output real rate);
+  logic [35:0] base[NUM_PORTS];
+  string offsets;
+  string counts;
+  int commands;
+
+  // Reseeding makes the offsets and the mix depend on the seed alone, and not on how much of the
+  // generator the traffic of the previous draw used.
+  void'($urandom(seed));
+  offsets = "";
   for (int p = 0; p < NUM_PORTS; p++) begin
-    base = random_address();
-    for (int n = 0; n < 2600; n++)
-      send(p, $urandom_range(9) < 3, 1'b0, base + 36'(n));
+    base[p] = random_address();
+    offsets = {offsets, $sformatf(" %09h", base[p])};
   end
 
+  // a port takes at most one command per fab_clk cycle
+  commands = 250 + WORKLOAD_WINDOW * 5 / 4 + 16;
+  for (int p = 0; p < NUM_PORTS; p++)
+    for (int n = 0; n < commands; n++)
+      send(p, $urandom_range(9) < 3, 1'b0, base[p] + 36'(n));
+
   wait_cycles(250);
-  open_window(1600);
+  open_window(WORKLOAD_WINDOW);
   wait_window();
   for (int p = 0; p < NUM_PORTS; p++)
     if (stimulus[p].size() == 0)
@@ -23,9 +36,37 @@ task automatic test_workload();
   stop_stimulus();
   wait_quiet(3000, "workload drain");
 
+  rate = window_rate();
+  counts = "";
   for (int i = 0; i < NUM_SLICES; i++)
-    $display("note: link %0d carried %0d commands in %0d pc_clk cycles", i, window_count[i], window_length);
-  $display("FIGURE commands_per_cycle %0.4f", window_rate());
+    counts = {counts, $sformatf(" %0d", window_count[i])};
+  $display("note: workload seed %0d offsets%s", seed, offsets);
+  $display("note: workload seed %0d links%s in %0d pc_clk cycles, commands_per_cycle %0.4f", seed, counts,
+           WORKLOAD_WINDOW, rate);
+endtask
+
+task automatic test_workload();
+  int run_seed;
+  int seed;
+  real rate;
+  real lowest;
+  int lowest_seed;
+  set_policy(2, 0, 4, 0, 1'b0);
+
+  // The run seed is read from the simulator's own plusarg, so that a run with another seed measures
+  // other draws.
+  if (!$value$plusargs("verilator+seed+%d", run_seed))
+    run_seed = 1;
+  for (int draw = 0; draw < WORKLOAD_DRAWS; draw++) begin
+    seed = WORKLOAD_DRAWS * run_seed + draw;
+    workload_draw(seed, rate);
+    if (draw == 0 || rate < lowest) begin
+      lowest = rate;
+      lowest_seed = seed;
+    end
+  end
+  $display("note: workload lowest of %0d draws at seed %0d", WORKLOAD_DRAWS, lowest_seed);
+  $display("FIGURE commands_per_cycle %0.4f", lowest);
 endtask
 
 task automatic test_latency();
