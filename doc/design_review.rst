@@ -4,7 +4,8 @@ Kirkland-AMX design review
 The plan was reviewed before design work against the statement of work, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 are the findings of that review and rows S1 to
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
-yet shown either way. Each fix is in the specification.
+yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
+Each fix is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,23 @@ yet shown either way. Each fix is in the specification.
      - Each link command carries its full address. The scheduler executes such a merge as a new
        access and treats such a dependency as satisfied.
      - model: pipe, bench: hazards
+   * - M1
+     - The slice drives a second acknowledge status bit, set when a lookup merges, and the top never
+       reads it. A mutant that inverts it survives every bench run, and the hardened slice carries a
+       pin and a flop that serve no function.
+     - low
+     - The bit is removed. The slice acknowledges with slc_ack_link_down alone, and the top forms the
+       combined status from its own duplicate marks.
+     - bench: link_down for the bit that is left. The removed bit needs no test.
+   * - M2
+     - The generation of the entries after a link reset is not specified. A mutant that keeps the
+       generations across a link reset survives, because the testbench scheduler drops its state at
+       link-down and checks each generation only against the one before it.
+     - low
+     - Every link reset sets the generations to 0, as the RTL does, so the first command that names an
+       entry after link-up carries generation 1.
+     - left for the bench: the link monitor is to check generation 1 on the first command of each
+       entry after link-up (reset_pc, reset_fab, link_down).
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

@@ -129,6 +129,8 @@ link. For the scheduler design they mean:
 - It executes a merge with the newest access of the named entry and a RAW read after the named
   write. When the named entry is already gone, the merge is executed as a new access and the RAW
   read without waiting.
+- It returns no retire for a read without an entry (op 3), which names no entry and has no
+  dependency.
 - It drops all state of a link when sch_link_up falls, sends neither retire nor credit while it is
   low, and expects sequence number 0 after it rises.
 

@@ -221,7 +221,7 @@ Link command
    * - 38:37
      - op
      - 0 new access (entry inserted or updated in place), 1 merge into the named entry, 2 read after
-       write (RAW).
+       write (RAW), 3 read without an entry (no entry).
    * - 39
      - way
      - Way of the entry.
@@ -230,7 +230,8 @@ Link command
      - Bucket of the entry.
    * - 53:46
      - generation
-     - Generation given to the entry by this command.
+     - Generation given to the entry by this command. The first command that names an entry after the
+       link comes up carries 1.
    * - 54
      - dep_way
      - For RAW, the way of the pending write entry in the same bucket.
@@ -250,7 +251,9 @@ Link command
      - sequence
      - Link sequence number modulo 16, 0 for the first command after the link comes up.
 
-Bits 62:54 are 0 unless op is RAW. An entry is named by its table, way and bucket.
+Bits 62:54 are 0 unless op is RAW. An entry is named by its table, way and bucket. A read without an
+entry names none, and its way and generation are 0. It is sent only when both read ways of its
+bucket hold other addresses and no write to its address is pending, so it has no dependency.
 
 Retire
 ~~~~~~
@@ -290,8 +293,8 @@ Scheduler rules
 The slice relies on these rules. The testbench scheduler follows them and its link monitor reports a
 break of any of them.
 
-1. One retire is returned for each link command, with the table, way, bucket and generation of that
-   command.
+1. One retire is returned for each link command that names an entry (op 0 to 2), with the table, way,
+   bucket and generation of that command. A read without an entry gets no retire.
 2. The retires that name one entry are returned in the order of their commands. Across entries the
    order is free.
 3. A merge joins the newest access of its entry while the scheduler holds it. A merged read may take
@@ -350,14 +353,15 @@ falling includes two synchronizer crossings.
      - RO
      - 0
      - c = 0 lookups accepted, 1 replays, 2 commands discarded at link reset, 3 commands
-       outstanding. Counters 0 to 2 wrap.
+       outstanding. Counters 2 and 3 count only commands that name an entry. Counters 0 to 2 wrap.
 
 Masks 0 to 2 give the pseudo-channel bits and masks 3 to 8 the bucket bits. STATUS.idle is 1 when
 the port columns (input register and FIFO), the hub (transport registers, windows, launch registers,
 rejoin) and the slices (ingress queue, pipeline, valid entries, egress FIFO, outstanding counter)
-are all empty. The discarded counter grows by the outstanding count of the slice each time the
-fab_clk end of its link enters link reset, since no retire will return for those commands. The slice
-counters are reset by fab_rst_n only.
+are all empty. A read without an entry that the scheduler still holds does not keep STATUS.idle at
+0. The discarded counter grows by the outstanding count of the slice each time the fab_clk end of
+its link enters link reset, since no retire will return for those commands. The slice counters are
+reset by fab_rst_n only.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +459,14 @@ the same cycle.
    * - Write of an address with a pending read
      - The read entry stops being mergeable. A later read of the address is sent as RAW while a
        write is pending, else as new, and is not merged into the older read.
-   * - Insert into a bucket whose two ways of that table are valid
+   * - Write, or read of an address with a pending write, that must insert into a bucket whose two
+       ways of that table are valid
      - Replayed at L1 until a retire frees a way. The commands behind it in that slice wait and stay
        in order. The replay counter counts each replay.
+   * - Read of an address with no pending write, in a bucket whose two read ways hold other
+       addresses
+     - Sent with op no entry, without a replay. No entry is written, and no retire returns for it. A
+       later read of the address is looked up afresh and never merges into it.
    * - Retire of an entry in the cycle where a lookup updates the same entry
      - The update wins and the retire is dropped. The entry stays valid with its new generation. The
        outstanding counter still decreases.
@@ -484,9 +493,9 @@ the same cycle.
      - The column waits until an entry leaves the window of its lane.
    * - Link i down
      - Each command hashed to pseudo-channel i is acknowledged with link_down and not sent. The
-       other links carry traffic as before. Commands that were outstanding on link i when it went
-       down, in its egress FIFO or at the scheduler, get no retire, and their number is added to
-       SLICE_i counter 2.
+       other links carry traffic as before. Commands with an entry that were outstanding on link i
+       when it went down, in its egress FIFO or at the scheduler, get no retire, and their number is
+       added to SLICE_i counter 2.
 
 Resets
 ------
@@ -561,11 +570,11 @@ its outputs come from flops.
      - in
      - fab_clk
      - Command from the hub (see Hub to slice command). Sent only on an ingress credit.
-   * - slc_ack_valid, slc_ack_route[18:0], slc_ack_status[1:0]
+   * - slc_ack_valid, slc_ack_route[18:0], slc_ack_link_down
      - out
      - fab_clk
-     - Acknowledge of one command. The route is bits 61:43 of the command. Status bit 0 link_down,
-       bit 1 merged at the slice (not used by the top).
+     - Acknowledge of one command. The route is bits 61:43 of the command. slc_ack_link_down is set
+       when the link was down at L1 and the command was not sent.
    * - slc_credit
      - out
      - fab_clk

@@ -218,8 +218,11 @@ valid, not freed by the retire applied in this cycle, and holds the address.
      - no write way, a read way that is not mergeable
      - new, updated in place, mergeable set.
    * - read
-     - none
+     - none, a read way free
      - new, inserted into a free read way (way 0 first), mergeable set.
+   * - read
+     - none, both read ways valid
+     - no entry. No SRAM write, and no valid bit, generation or outstanding count changes.
    * - write
      - a write way
      - merge into that write entry. A hitting read way has its mergeable flag cleared.
@@ -229,24 +232,36 @@ valid, not freed by the retire applied in this cycle, and holds the address.
        cleared.
 
 Clearing the mergeable flag rewrites the read-table word and leaves its valid bit and generation
-alone. An accepted lookup sends one link command, merges included, sets the entry valid and advances
-its generation by one (modulo 256). The flops are written from the L1 decision at the edge that
-loads L2, which lets a retire in the next cycle meet the newest generation.
+alone. An accepted lookup sends one link command, merges included. Except for a read without an
+entry, it sets the entry valid and advances its generation by one (modulo 256). The flops are
+written from the L1 decision at the edge that loads L2, which lets a retire in the next cycle meet
+the newest generation.
 
-A lookup is replayed when an insert finds both ways valid, when the egress FIFO has no reserved
-space (its free count less the pending write of L2 is below 1), or when the outstanding counter is
-at 255. While the link is down, L1 accepts each command, acknowledges it with link_down, and neither
-changes the tables nor sends.
+A read entry serves only later reads of its address, which merge into it. A write is never held back
+by a pending read, and a read is ordered only against the write table. A read that hits no way while
+both read ways of its bucket hold other addresses is therefore sent without an entry (op no entry).
+It has no write to wait for, so it needs no dependency. A later write of the address finds no read
+entry and has no mergeable flag to clear, and a later read of the address cannot merge into it and is
+looked up by the same rules. The scheduler returns no retire for it, and the outstanding counter,
+which bounds the generations of entries, does not count it. A read that hits a pending write still
+needs a read entry and is replayed when both read ways are taken, because only a RAW command carries
+the dependency.
+
+A lookup is replayed when a write or a RAW read must insert and finds both ways of its table valid,
+when the egress FIFO has no reserved space (its free count less the pending write of L2 is below 1),
+or when the outstanding counter is at 255. While the link is down, L1 accepts each command,
+acknowledges it with link_down, and neither changes the tables nor sends.
 
 Retires
 ~~~~~~~
 
-The scheduler returns one retire per link command, carrying the table, way, bucket and generation of
-that command. Retires are taken one per cycle from the retire FIFO into a register. A retire frees
-its entry when the entry is valid, its generation equals that of the retire, and L1 does not update
-that entry in the same cycle. When L1 does, the update wins and the retire is dropped. A retire that
-frees an entry in the cycle of a lookup is seen by that lookup. The outstanding counter counts up
-for each sent command and down for each popped retire.
+The scheduler returns one retire per link command that names an entry, carrying the table, way,
+bucket and generation of that command. Retires are taken one per cycle from the retire FIFO into a
+register. A retire frees its entry when the entry is valid, its generation equals that of the
+retire, and L1 does not update that entry in the same cycle. When L1 does, the update wins and the
+retire is dropped. A retire that frees an entry in the cycle of a lookup is seen by that lookup. The
+outstanding counter counts up for each sent command that names an entry and down for each popped
+retire.
 
 The generation is eight bits. With at most 255 commands outstanding per slice and the retires of one
 entry returned in command order, no two outstanding commands on one entry carry the same generation,
@@ -334,11 +349,17 @@ Link reset
 ~~~~~~~~~~
 
 Each end of a link is reset by either reset. The fab_clk end (egress write side, retire read side,
-valid flops, outstanding counter, sequence counter) is reset by fab_rst_n or pc_rst_n[i], each
-through a synchronizer in fab_clk, and the pc_clk end (egress read side, retire write side, credit
-counter) by the same two resets synchronized into pc_clk. Both pointer ends are thus held in reset
-before a new pointer code can pass, which closes design review row 5. The ingress queue, the lookup
-pipeline, the acknowledges and the status counters are on fab_rst_n alone.
+valid and generation flops, outstanding counter, sequence counter) is reset by fab_rst_n or
+pc_rst_n[i], each through a synchronizer in fab_clk, and the pc_clk end (egress read side, retire
+write side, credit counter) by the same two resets synchronized into pc_clk. Both pointer ends are
+thus held in reset before a new pointer code can pass, which closes design review row 5. The ingress
+queue, the lookup pipeline, the acknowledges and the status counters are on fab_rst_n alone.
+
+The link reset clears every valid bit and sets every generation to 0, so the first command that
+names an entry after the link comes up carries generation 1. The scheduler drops its state for a
+link that goes down and needs neither value. The generations are reset all the same, because a
+retire compares them as control state, and a fixed value makes each link command after link-up a
+known one (design review row M2).
 
 The fab_clk end reports its release to the pc_clk end through a synchronizer. sch_link_up rises when
 the pc_clk end is out of reset and has seen that report. The fab_clk end treats the link as up only
@@ -601,8 +622,9 @@ Protocol models
 ---------------
 
 The ordering and replay rules of the lookup pipeline and of the link were model-checked in Murphi
-ahead of the lookup RTL. Two models are kept in model/, and make model runs both with rumur. make -C
-model variants removes each fix of the design in turn and expects a counterexample for each.
+ahead of the lookup RTL. Two models are kept in model/, and make model runs them with rumur, the
+pipeline model at two sizes. make -C model variants removes each fix of the design in turn and
+expects a counterexample for each.
 
 .. list-table::
    :header-rows: 1
@@ -618,17 +640,22 @@ model variants removes each fix of the design in turn and expects a counterexamp
        ingress depth 2, egress depth 2, scheduler depth 2, retire FIFO depth 1
      - 3,129,449
      - 11,841,087
-     - 178 s
+     - 180 s
+   * - pipe_one_way
+     - as pipe, with 1 read way
+     - 2,365,147
+     - 9,199,799
+     - 136 s
    * - link
      - 1 port, 1 reset pulse per run, 2 addresses, 1 bucket with 2 ways per table, 3 generations
        with at most 2 outstanding, 2 each of scheduler credits, ingress credits, egress and retire
        entries and rejoin slots
      - 6,515,575
      - 31,889,717
-     - 79 s on 4 threads
+     - 87 s
 
-The figures are from make model. Both runs found no error, and the liveness property of each
-(pipeline drains, link up and drained) holds.
+The figures are from make model, each run on 4 threads (6 min 56 s in all). All three runs found no
+error, and the liveness property of each (pipeline drains, link up and drained) holds.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -639,6 +666,12 @@ retire FIFO. It checks that no table holds one address twice, that a pending acc
 by its entry, that the outstanding counter is exact, that writes to one address execute in link
 order, and that no read returns data older than a write sent before it. The generation is scaled
 down with the outstanding limit (4 generations and a limit of 3, against 256 and 255 in the design).
+
+With two addresses and two read ways, a read bucket that is full always holds the address of the
+read, so a read without an entry cannot occur at that size. pipe_one_way is the same model with one
+read way, where a second address fills the read bucket. There the scheduler executes a read without
+an entry with the same check and drops it without a retire, and the outstanding counter is held to
+the commands that name an entry.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +700,11 @@ down with the outstanding limit (4 generations and a limit of 3, against 256 and
    * - Retires of one entry in command order
      - The same failure as the outstanding limit, however the outstanding count is bounded.
      - all bench runs (link monitor)
+   * - RAW read needs an entry (pipe_one_way)
+     - R A0 fills the read way, W A1 is inserted, and R A1 finds the read way taken and is sent
+       without an entry and so without a dependency. The scheduler executes it before W A1, and the
+       read returns data older than a write sent before it.
+     - bench: hazards (not yet in the testbench)
 
 Writing the model required two decisions on the scheduler. A merge joins the newest access of its
 entry while the scheduler holds it. A read that joins an access already executed takes its data, and
@@ -675,7 +713,8 @@ returned in command order.
 
 The pipeline model leaves out more than one bucket, link down and its discard, acknowledges and
 status, hub duplicates, 64-byte halves, the delay of the credit pulse, the synchronizer delay of the
-egress free count, a third scheduler entry and a second retire FIFO entry.
+egress free count, a third scheduler entry and a second retire FIFO entry. pipe_one_way also leaves
+out a second read way.
 
 Link model
 ~~~~~~~~~~
@@ -726,19 +765,36 @@ interface specification.
 
 The link model leaves out a second client port (with two ports the run passed 55 million states at
 300 s without finishing), a second reset pulse in one run, overlapping fab_rst_n and pc_rst_n
-pulses, 64-byte halves, hub duplicates and markers, window credits, the RAW dependency fields and
-the cycle timing of the pipeline.
+pulses, 64-byte halves, hub duplicates and markers, window credits, the RAW dependency fields, reads
+without an entry (its read buckets never fill with other addresses) and the cycle timing of the
+pipeline.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit d0ef163, its last change. The slice is built from that RTL to GDS
-(runs: slice-route-2, slice-route-3). A later change needs a reason from a report, a review finding
+The RTL was frozen at commit d0ef163, and the slice was built from that RTL to GDS (runs:
+slice-route-2, slice-route-3). A later change needs a reason from a report, a review finding
 or a failing test, which is then given here beside it. The slice's retire match, which missed setup
 at SS by 18.5 ps in slice-route-2 and seemed to need a register stage, meets it by +138.5 ps once the
-ECO swaps its path to SLVT cells (run: slice-route-3), so no change was made for it. One report still
-calls for a change that is not made: the throughput goal is missed by full-bucket replays (run:
-bench-workload).
+ECO swaps its path to SLVT cells (run: slice-route-3), so no change was made for it.
+
+Three changes followed the freeze.
+
+- The workload run missed the throughput goal because L1 replayed 9% to 18% of the lookups of a
+  slice under linear streams, each time an insert found both ways of its bucket valid (run:
+  bench-workload). A read that finds both read ways held by other addresses and hits no pending
+  write is now sent without an entry (section Lookup rules). This adds op 3 to the link command and
+  drops the retire for it (interface specification, section Scheduler link), and pipe_one_way checks
+  the rule. A write in a full write bucket is still replayed. Its entry is what a later read checks
+  for RAW, so it cannot go without one, and holding it at L1 instead of replaying it would stall the
+  slice for just as long.
+- The slice acknowledged with a second status bit, set on a merge, which the top never used. The bit
+  is removed, and the acknowledge carries slc_ack_link_down alone (design review row M1).
+- The generations after a link reset were not specified. They are 0, as the RTL already set them
+  (section Link reset, design review row M2), so the RTL is unchanged for this point.
+
+The slice database of slice-route-4 was built from the frozen RTL and must be built again from the
+changed one, and the timing of the changed L1 decision has not been checked.
 
 The outlines at freeze follow from the slice's 53% utilization target and the slice row of the top.
 

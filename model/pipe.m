@@ -1,6 +1,8 @@
 -- left out to stay under five minutes: more than one bucket, link down and its discard, acknowledges and status,
 -- hub duplicates, 64-byte halves, the credit pulse delay, the pointer synchronizer delay of the egress free count
 -- (the scheduler's free timing covers it), a third scheduler slot and a second retire fifo entry.
+-- with two addresses a full read bucket always holds the read's own address, so make model also runs this file
+-- with READ_WAYS at 1, where a read can find its bucket full and is sent without an entry.
 
 const
   ADDRESSES: 2;
@@ -11,6 +13,7 @@ const
   EGRESS_DEPTH: 2;
   SCHEDULER_DEPTH: 2;
   RETIRE_DEPTH: 1;
+  READ_WAYS: 2;
 
   -- design variants
   -- each is true in the design, and setting one false must make the model fail
@@ -19,6 +22,7 @@ const
   GENERATION_AT_L1: true;
   WRITE_CLEARS_MERGEABLE: true;
   OUTSTANDING_LIMIT: true;
+  RAW_NEEDS_ENTRY: true;
 
   -- scheduler assumption
   -- the generation check needs the retires of one entry back in link order, because otherwise an old retire
@@ -30,7 +34,7 @@ type
   Way: 0..WAYS-1;
   Table: 0..1;
   Generation: 0..GENERATIONS-1;
-  Op: enum { OP_NEW, OP_MERGE, OP_RAW };
+  Op: enum { OP_NEW, OP_MERGE, OP_RAW, OP_NO_ENTRY };
   Input: 0..2*ADDRESSES;
   Choice: 0..3;
   IngressCount: 0..INGRESS_DEPTH;
@@ -135,9 +139,20 @@ begin
   return bit(write);
 end;
 
+-- an executed access has its op undefined, and is never a read without an entry
+function has_entry(x: LinkCommand): boolean;
+begin
+  return isundefined(x.op) | x.op != OP_NO_ENTRY;
+end;
+
+function names_entry(x: LinkCommand; t: Table; w: Way): boolean;
+begin
+  return has_entry(x) & table_of(x.write) = t & x.way = w;
+end;
+
 function l2_updates(t: Table; w: Way): boolean;
 begin
-  return !GENERATION_AT_L1 & l2_valid & table_of(l2_send.write) = t & l2_send.way = w;
+  return !GENERATION_AT_L1 & l2_valid & names_entry(l2_send, t, w);
 end;
 
 -- without the fix the flops are written from l2, so l1 must look at l2 first
@@ -241,7 +256,7 @@ end;
 
 function same_entry(x: LinkCommand; y: LinkCommand): boolean;
 begin
-  return x.write = y.write & x.way = y.way;
+  return has_entry(x) & has_entry(y) & x.write = y.write & x.way = y.way;
 end;
 
 function older_of_entry(i: SchedulerIndex): boolean;
@@ -274,11 +289,6 @@ begin
     end;
   end;
   return true;
-end;
-
-function names_entry(x: LinkCommand; t: Table; w: Way): boolean;
-begin
-  return table_of(x.write) = t & x.way = w;
 end;
 
 function rotate(g: Generation; k: Generation): Generation;
@@ -401,6 +411,28 @@ begin
   normalize_generations();
 end;
 
+-- commands that hold an entry, from l2 to the scheduler
+function entry_commands(): Outstanding;
+var
+  count: Outstanding;
+begin
+  count := 0;
+  if l2_valid then
+    count := count + bit(has_entry(l2_send));
+  end;
+  for i: EgressIndex do
+    if i < egress_count then
+      count := count + bit(has_entry(egress[i]));
+    end;
+  end;
+  for i: SchedulerIndex do
+    if i < scheduler_count then
+      count := count + bit(has_entry(scheduler[i].command));
+    end;
+  end;
+  return count;
+end;
+
 startstate "reset"
 begin
   pin_valid := false;
@@ -452,6 +484,7 @@ ruleset input: Input; garbage: Choice do
     word_write: boolean;
     word: Word;
     clear_read: boolean;
+    no_entry: boolean;
     generation: Generation;
     link: LinkCommand;
     writes: array [Table] of TableWrite;
@@ -464,6 +497,7 @@ ruleset input: Input; garbage: Choice do
     accept := false;
     word_write := false;
     clear_read := false;
+    no_entry := false;
     undefine link;
 
     -- l1 compare
@@ -494,7 +528,7 @@ ruleset input: Input; garbage: Choice do
       end;
       free_found := false;
       for w: Way do
-        if !free_found & !live(table_of(command.write), w) then
+        if !free_found & (command.write | w < READ_WAYS) & !live(table_of(command.write), w) then
           free_found := true;
           free_way := w;
         end;
@@ -514,6 +548,11 @@ ruleset input: Input; garbage: Choice do
           elsif free_found then
             target_way := free_way;
             accept := true;
+          elsif !RAW_NEEDS_ENTRY then
+            op := OP_NO_ENTRY;
+            word_write := false;
+            no_entry := true;
+            accept := true;
           end;
         elsif read_hit & words[0][read_way].mergeable then
           op := OP_MERGE;
@@ -528,6 +567,10 @@ ruleset input: Input; garbage: Choice do
           op := OP_NEW;
           word_write := true;
           target_way := free_way;
+          accept := true;
+        else
+          op := OP_NO_ENTRY;
+          no_entry := true;
           accept := true;
         end;
       else
@@ -556,13 +599,15 @@ ruleset input: Input; garbage: Choice do
       end;
 
       if accept then
-        generation := (entry_generation(target_table, target_way) + 1) % GENERATIONS;
         link.write := command.write;
         link.address := command.address;
         link.op := op;
-        link.way := target_way;
-        link.generation := generation;
-        link.newest := true;
+        if !no_entry then
+          generation := (entry_generation(target_table, target_way) + 1) % GENERATIONS;
+          link.way := target_way;
+          link.generation := generation;
+          link.newest := true;
+        end;
         if op = OP_RAW then
           link.dep_way := write_way;
           link.dep_generation := entry_generation(1, write_way);
@@ -590,7 +635,7 @@ ruleset input: Input; garbage: Choice do
     -- retire register
     for t: Table do
       for w: Way do
-        frees[t][w] := retire_matches(t, w) & !(accept & target_table = t & target_way = w);
+        frees[t][w] := retire_matches(t, w) & !(accept & !no_entry & target_table = t & target_way = w);
         if l2_updates(t, w) then
           frees[t][w] := false;
         end;
@@ -605,7 +650,7 @@ ruleset input: Input; garbage: Choice do
       assert egress_count < EGRESS_DEPTH "egress fifo overflow";
       egress[egress_count] := l2_send;
       egress_count := egress_count + 1;
-      if !GENERATION_AT_L1 then
+      if !GENERATION_AT_L1 & has_entry(l2_send) then
         entry[table_of(l2_send.write)][l2_send.way].valid := true;
         entry[table_of(l2_send.write)][l2_send.way].generation := l2_send.generation;
       end;
@@ -618,7 +663,7 @@ ruleset input: Input; garbage: Choice do
     l3_words := l2_words;
 
     -- valid and generation flops
-    if GENERATION_AT_L1 & accept then
+    if GENERATION_AT_L1 & accept & !no_entry then
       entry[target_table][target_way].valid := true;
       entry[target_table][target_way].generation := generation;
     end;
@@ -649,8 +694,8 @@ ruleset input: Input; garbage: Choice do
     end;
     retire_valid := popped;
 
-    -- outstanding counter
-    if accept then
+    -- outstanding counter, which a read without an entry leaves alone because no retire returns for it
+    if accept & !no_entry then
       outstanding := outstanding + 1;
     end;
     if popped then
@@ -659,7 +704,7 @@ ruleset input: Input; garbage: Choice do
     end;
 
     -- newest command of the entry
-    if accept then
+    if accept & !no_entry then
       for i: EgressIndex do
         if i < egress_count then
           if names_entry(egress[i], target_table, target_way) then
@@ -790,7 +835,7 @@ begin
       end;
     end;
   end;
-  access.current := true;
+  access.current := has_entry(access.command);
   scheduler[scheduler_count] := access;
   scheduler_count := scheduler_count + 1;
   tidy();
@@ -848,6 +893,16 @@ ruleset i: SchedulerIndex do
         end;
       end;
     end;
+
+    -- a read without an entry gets no retire and leaves once executed
+    if !has_entry(scheduler[i].command) then
+      for j: SchedulerIndex do
+        if j >= i & j + 1 < scheduler_count then
+          scheduler[j] := scheduler[j + 1];
+        end;
+      end;
+      scheduler_count := scheduler_count - 1;
+    end;
     tidy();
   end;
 end;
@@ -888,7 +943,7 @@ invariant "pending access held by its entry"
   end;
 
 invariant "outstanding counter exact"
-  outstanding = bit(l2_valid) + egress_count + scheduler_count + retire_count;
+  outstanding = entry_commands() + retire_count;
 
 liveness "pipeline drains"
   !pin_valid & ingress_count = 0 & !l1_valid & !l2_valid & egress_count = 0

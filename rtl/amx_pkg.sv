@@ -66,6 +66,7 @@ package amx_pkg;
   localparam logic [1:0] OP_NEW = 2'd0;
   localparam logic [1:0] OP_MERGE = 2'd1;
   localparam logic [1:0] OP_RAW = 2'd2;
+  localparam logic [1:0] OP_NO_ENTRY = 2'd3;
 
   // retire
   localparam int RTR_GEN_LSB = 0;

@@ -30,7 +30,7 @@ modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
-name = ["slc_ack_valid", "slc_ack_route", "slc_ack_status", "slc_credit", "slc_idle", "slc_link_up", "csr_rdata"]
+name = ["slc_ack_valid", "slc_ack_route", "slc_ack_link_down", "slc_credit", "slc_idle", "slc_link_up", "csr_rdata"]
 modes = ["func"]
 output_ns = [0.0, 0.65]
 

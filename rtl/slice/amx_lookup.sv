@@ -11,7 +11,7 @@ module amx_lookup
   output logic                              credit,
   output logic                              ack_valid,
   output logic [SLC_ROUTE_W-1:0]            ack_route,
-  output logic [1:0]                        ack_status,
+  output logic                              ack_link_down,
   output logic                              egress_wr_valid,
   output logic [EGRESS_W-1:0]               egress_wr_data,
   input  logic [$clog2(EGRESS_DEPTH+1)-1:0] egress_free,
@@ -75,7 +75,7 @@ module amx_lookup
     .egress_wr_data   (egress_wr_data),
     .ack_valid        (ack_valid),
     .ack_route        (ack_route),
-    .ack_status       (ack_status),
+    .ack_link_down    (ack_link_down),
     .lookup_accepted  (lookup_accepted),
     .lookup_replayed  (lookup_replayed),
     .busy             (pipe_busy)

@@ -21,7 +21,7 @@ module amx_match_pipe
   output logic [EGRESS_W-1:0]                egress_wr_data,
   output logic                               ack_valid,
   output logic [SLC_ROUTE_W-1:0]             ack_route,
-  output logic [1:0]                         ack_status,
+  output logic                               ack_link_down,
   output logic                               lookup_accepted,
   output logic                               lookup_replayed,
   output logic                               busy
@@ -182,6 +182,10 @@ module amx_match_pipe
   assign write_placed = write_target[0] || write_target[1];
 
   // decision
+  // a read that finds both read ways held by other addresses and no pending write goes without an
+  // entry, which only later merges would use. a read with a pending write still needs one, because
+  // only a raw command carries the dependency
+  logic no_entry;
   logic egress_room;
   logic placed;
   logic send;
@@ -190,8 +194,9 @@ module amx_match_pipe
   logic merge;
   logic [3:0] word_write;
 
+  assign no_entry = !l1_write && !read_placed && !write_hit;
   assign egress_room = egress_free > EGRESS_COUNT_W'(egress_wr_valid);
-  assign placed = l1_write ? write_placed : read_placed;
+  assign placed = l1_write ? write_placed : (read_placed || !write_hit);
   assign send = l1_valid && link_up && placed && egress_room && !outstanding_full;
   assign accept = l1_valid && (!link_up || (placed && egress_room && !outstanding_full));
   assign replay = l1_valid && link_up && !(placed && egress_room && !outstanding_full);
@@ -205,6 +210,8 @@ module amx_match_pipe
       op = OP_RAW;
     end else if (merge) begin
       op = OP_MERGE;
+    end else if (no_entry) begin
+      op = OP_NO_ENTRY;
     end else begin
       op = OP_NEW;
     end
@@ -254,7 +261,6 @@ module amx_match_pipe
   logic [SLC_ROUTE_W-1:0] l2_route;
   logic [SEQUENCE_W-1:0] l2_sequence;
   logic l2_link_down;
-  logic l2_merged;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,7 +294,6 @@ module amx_match_pipe
     l2_route <= l1_route;
     l2_sequence <= sequence_number;
     l2_link_down <= !link_up;
-    l2_merged <= link_up && merge;
   end
 
   assign egress_wr_data[LNK_ADDR_LSB +: ADDR_W] = l2_addr;
@@ -348,7 +353,7 @@ module amx_match_pipe
 
   always_ff @(posedge ack_clk) begin
     ack_route <= l2_route;
-    ack_status <= {l2_merged, l2_link_down};
+    ack_link_down <= l2_link_down;
   end
 
   // event pulses

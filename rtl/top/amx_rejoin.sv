@@ -15,7 +15,7 @@ module amx_rejoin
 
   input  logic [NUM_SLICES-1:0]                  ack_valid,
   input  logic [NUM_SLICES-1:0][SLC_ROUTE_W-1:0] ack_route,
-  input  logic [NUM_SLICES-1:0][1:0]             ack_status,
+  input  logic [NUM_SLICES-1:0]                  ack_link_down,
 
   output logic [NUM_PORTS-1:0]                   cl_ack_valid,
   output logic [NUM_PORTS*TAG_W-1:0]             cl_ack_tag,
@@ -35,7 +35,6 @@ module amx_rejoin
   localparam int ROUTE_DUP_HALF = SLC_DUP_HALF - SLC_ROUTE_LSB;
 
   logic [NUM_SLICES-1:0]             ack_dup;
-  logic [NUM_SLICES-1:0]             ack_link_down;
   logic [NUM_SLICES-1:0][SLOTS-1:0]  main_slot;
   logic [NUM_SLICES-1:0][SLOTS-1:0]  dup_route_slot;
 
@@ -69,7 +68,6 @@ module amx_rejoin
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
       ack_dup[k] = ack_route[k][ROUTE_DUP];
-      ack_link_down[k] = ack_status[k][ACK_LINK_DOWN];
       main_slot[k] = SLOTS'(1) << ack_route[k][ROUTE_SLOT +: SLOT_W];
       dup_route_slot[k] = SLOTS'(1) << ack_route[k][ROUTE_DUP_SLOT +: SLOT_W];
     end
