@@ -114,11 +114,154 @@ all caught, 30 of 30 and 20 of 20 in control logic. The slice's draw has 29 of 3
 two survivors are the same, the inverted merged bit of the slice acknowledge (ack_status[1]) and the
 generation clock-gate enable of one entry stuck off during link reset.
 
+Window edge
+-----------
+
+The window opened on each link at pc_clk edge pc_cycle + 1, counted from the fab_clk side. The link
+monitor samples a pc_clk edge at the falling edge before it, so on a link whose falling edge had
+already passed when the window opened, that edge was sampled before the window and never counted.
+Such a link could count at most 799 of 800. The window now starts on each link at the first edge
+that the monitor has not yet sampled. A copy of the bench that counted both windows in one run
+(workload, run seed 1, the RTL of 5e89f50) showed one edge lost on exactly the links whose window
+moved::
+
+   DIAG seed 4 old/new/shift 800/800/0 799/800/1 799/800/1 799/800/1 799/800/1 800/800/0 800/800/0 800/800/0
+
+Four links of eight lost their first edge in each of the four draws, which capped the figure at
+6.3960 with every link busy. Every figure in the sections above was measured with the old window and
+is low by 0.001 for each link that lost its edge. The draws at 6.3960 and 6.3950 above were therefore
+at or next to that cap, and do not show that the slices lost a command there. The random run used the
+same window and had the same fault.
+
+Reads without an entry
+----------------------
+
+From commit 5e89f50 a read that finds both read ways of its bucket held by other addresses, with no
+pending write to its address, is sent without an entry (op 3) and is neither replayed nor counted as
+outstanding. The scheduler model returns no retire for such a read, and the link monitor checks the
+rules that the interface specification gives for it. Each new check was seen to fail on a mutant of a
+copy of the RTL (not committed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Mutant that it caught
+   * - A write sent with op 3
+     - writes inserted into way 1 sent as op 3
+   * - Way and generation of op 3 are 0, dependency fields 0 unless RAW
+     - way 1 and a generation on op 3, dependency generation on every op but new
+   * - Op 3 while a read way of the bucket has not been named since link-up, or was last named for
+       the same address
+     - read way 1 never inserted, read hits ignored
+   * - Op 3 while a read way's last command retired 24 or more fab cycles before the read was
+       accepted
+     - read retires that never free their entry, op 3 that sets a read way valid
+   * - Op 3 while a write to the address is pending at the scheduler
+     - op 3 in place of RAW when the read bucket is full
+   * - First command that names an entry after link-up carries generation 1
+     - generations kept across a link reset
+   * - hazards: two reads of a third address into a full read bucket go out as op 3 with retires
+       held, with no replay and an outstanding count of 2, and a RAW read behind a pending write to
+       that address replays until a read way frees
+     - op 3 counted as outstanding, op 3 replayed as before, op 3 in place of RAW
+
+``signoff run signoff/amx_top.toml --only lock,design,bench -j 4`` on 4e8e8af (the bench of 819ad46
+merged with the RTL of 5e89f50) with this bench::
+
+   note: workload seed 5 links 800 800 800 794 800 800 800 800 in 800 pc_clk cycles, commands_per_cycle 6.3940
+   note: workload lowest of 4 draws at seed 5
+   FIGURE commands_per_cycle 6.3940
+
+Run seeds 2 and 3 were run with the same sources and Verilator options outside sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run seed
+     - Draw seeds
+     - commands_per_cycle by draw
+     - Figure
+   * - 5e89f50
+     - 1 (sign-off)
+     - 4 to 7
+     - 6.4000, 6.3940, 6.3950, 6.4000
+     - 6.3940
+   * - 5e89f50
+     - 2
+     - 8 to 11
+     - 6.4000, 6.3920, 6.4000, 6.4000
+     - 6.3920
+   * - 5e89f50
+     - 3
+     - 12 to 15
+     - 6.3700, 6.4000, 6.4000, 6.3960
+     - 6.3700
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - d0ef163, old window
+     - 5e89f50, new window
+   * - commands_per_cycle (lowest of draws 4 to 7)
+     - 6.1610
+     - 6.3940
+   * - random_commands_per_cycle
+     - 5.3573 (bench before 819ad46)
+     - 5.4633
+   * - ack_latency_cycles
+     - 12
+     - 12
+
+Seven of the twelve draws reach 6.4. Counters on a copy of the bench that reaches inside the design
+(not committed) show what the others lose. In the workload no read replays any more, and no lookup
+waits for the outstanding limit or a scheduler credit. A link goes idle only in a slice whose writes
+replay on a full write bucket, because a write that waits for a retire lets the egress FIFO run dry.
+The worst draw, seed 12::
+
+   DIAG seed 12 slice 3 l1 881 rep_write 12 rep_raw 0 rep_egress 78 rep_out 0 starved 29 | pc idle empty 9 nocredit 0 | ops new 782 merge 0 raw 0 noentry 9
+   DIAG seed 12 slice 6 l1 857 rep_write 0 rep_raw 0 rep_egress 59 rep_out 0 starved 84 | pc idle empty 0 nocredit 0 | ops new 795 merge 0 raw 0 noentry 5
+   DIAG seed 12 slice 7 l1 889 rep_write 32 rep_raw 0 rep_egress 77 rep_out 0 starved 2 | pc idle empty 21 nocredit 0 | ops new 776 merge 0 raw 0 noentry 3
+
+The same holds for seed 5 (13 write replays and 6 idle cycles at slice 3) and seed 6 (9 and 4 at
+slice 3, 10 and 1 at slice 5). Slices without write replays are starved of ingress commands at times
+(slice 6 above) but keep their egress FIFO from running dry.
+
+The bench's twelve runs took 37.8 s of simulation together in this run, and 63 s with the build.
+``--only lock,design,bench,coverage,mutants -j 4`` took 11 min 10 s for the top and 4 min 39 s for
+the slice (``signoff/amx_slice.toml --only design,bench,coverage,mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+     - Lines, branches
+   * - Top
+     - 30 of 30
+     - 20 of 20
+     - 99.7%, 99.6%
+   * - Slice
+     - 30 of 30 (one set aside by rule and redrawn)
+     - 20 of 20
+     - 100%, 100%
+
+The slice's two earlier survivors are gone. The merged acknowledge bit was removed from the RTL, and
+the generation clock-gate enable during link reset (drawn now as mutants 94 and 97 of the slice's
+control draw) is caught in reset_pc by the check of generation 1 after link-up. Slice mutant 16,
+which replays reads that should go without an entry, is caught by the full read bucket case of
+hazards, and slice mutant 20 by the retire check of op 3.
+
 Open
 ----
 
-The goal is missed. The cause is the two-way tables under the plan's replay rule, not the hub or the
-links. Changes that would address it, none made yet: let a lookup that finds its bucket full wait
-at L1 for the next retire instead of replaying it and the lookup behind it, or give the read table a
-way that holds reads without a merge entry. Either changes the pipeline model and needs its run
-again. The workload's mix and offsets were not tuned to the figure.
+The goal is still missed, by 0.006 at sign-off's seed and by 0.030 in the worst draw seen. The cost
+left is the replay of writes that find both ways of their write bucket pending, which the
+specification keeps (section RTL freeze). The bound of 24 cycles in the retire check of op 3 rests on
+the specification's pipeline and retire FIFO, not on a measured latency. The interface specification
+gives the way and generation of op 3 but not its bucket field, and the bench still requires the bucket
+of the address hash there, as for every other command.

@@ -6,6 +6,7 @@ package amx_bench_pkg;
   localparam int EXPECT_RAW = 3;
   localparam int EXPECT_DUP = 4;
   localparam int EXPECT_PLAIN = 5;
+  localparam int EXPECT_NO_ENTRY = 6;
 
   int failures = 0;
 
@@ -36,6 +37,7 @@ package amx_bench_pkg;
       EXPECT_RAW: return "read after write";
       EXPECT_DUP: return "hub duplicate";
       EXPECT_PLAIN: return "no hub duplicate";
+      EXPECT_NO_ENTRY: return "no entry";
       default: return "any";
     endcase
   endfunction
@@ -51,7 +53,7 @@ package amx_bench_pkg;
       2'd0: return "new";
       2'd1: return "merge";
       2'd2: return "read after write";
-      default: return "op 3";
+      default: return "no entry";
     endcase
   endfunction
 

@@ -356,6 +356,7 @@ package amx_ref_pkg;
         EXPECT_RAW: good = l.op == OP_RAW && !l.dup;
         EXPECT_DUP: good = l.dup;
         EXPECT_PLAIN: good = !l.dup && !served;
+        EXPECT_NO_ENTRY: good = l.op == OP_NO_ENTRY && !l.dup;
         default: good = 1;
       endcase
       if (!good && served)
@@ -408,6 +409,7 @@ package amx_ref_pkg;
       if (int'(l.bucket) != h.bucket)
         bench_fail($sformatf("%s: link %0d bucket %0d, hash gives %0d", h.parent.describe(), pc, l.bucket, h.bucket));
       check_slots(h, pc);
+      l.accept_cycle = h.parent.accept_cycle;
       sent(h);
       h.state = HALF_SENT;
       h.merged = l.op == OP_MERGE;

@@ -22,6 +22,8 @@ package amx_scheduler_pkg;
     longint index;
     longint cycle;
     longint ready_cycle;
+    longint accept_cycle;
+    longint retire_cycle;
     bit released;
     bit retired;
     amx_link_command dep;
@@ -42,6 +44,7 @@ package amx_scheduler_pkg;
       sequence_number = value[LNK_SEQ_LSB +: 4];
       entry = {write, way, bucket};
       dep_entry = {1'b1, dep_way, bucket};
+      accept_cycle = -1;
       released = 0;
       retired = 0;
       dep = null;
@@ -62,6 +65,10 @@ package amx_scheduler_pkg;
   endclass
 
   class amx_link_model;
+    // A retire frees its entry at L1 within about 14 fab cycles of its handshake (synchronizer and a
+    // full retire FIFO), and a lookup reaches L1 no earlier than 7 cycles after acceptance.
+    localparam int RETIRE_SETTLE = 24;
+
     int link;
     bit up;
     int credits;
@@ -166,6 +173,7 @@ package amx_scheduler_pkg;
       bit last_pending;
       int e;
       int d;
+      int r;
       c = new(value);
       c.cycle = cycle;
       c.index = count;
@@ -188,15 +196,21 @@ package amx_scheduler_pkg;
         fail(c, $sformatf("sent while %0d commands are outstanding at the scheduler", outstanding.size()));
 
       // field sanity
-      if (c.op == 2'd3)
-        fail(c, "undefined op");
+      if (c.op == OP_NO_ENTRY && c.write)
+        fail(c, "write sent without an entry");
+      if (c.op == OP_NO_ENTRY && (c.way || c.generation != 0))
+        fail(c, $sformatf("read without an entry carries way %0d and generation %0d, expected 0", c.way, c.generation));
       if (c.op != OP_RAW && (c.dep_way || c.dep_generation != 0))
         fail(c, "dependency fields set without read after write");
       if (c.op == OP_RAW && c.write)
         fail(c, "read after write on a write");
       if (c.dup && c.write)
         fail(c, "duplicate flag on a write");
-      if (entry_used[e] && c.generation != entry_generation[e] + 8'd1)
+
+      // generations restart at 0 on every link reset
+      if (c.op != OP_NO_ENTRY && !entry_used[e] && c.generation != 8'd1)
+        fail(c, $sformatf("generation %0d on the first command that names the entry since link-up, expected 1", c.generation));
+      if (c.op != OP_NO_ENTRY && entry_used[e] && c.generation != entry_generation[e] + 8'd1)
         fail(c, $sformatf("generation %0d, entry's previous generation %0d", c.generation, entry_generation[e]));
 
       // entry naming against the pending table
@@ -229,10 +243,23 @@ package amx_scheduler_pkg;
           if (last_pending && entry_addr[e] != c.addr)
             fail(c, $sformatf("read after write overwrites an entry whose last command (%09h) is still pending", entry_addr[e]));
         end
+        OP_NO_ENTRY: begin
+          for (int w = 0; w < WAYS && !c.write; w++) begin
+            r = {1'b0, w[0], c.bucket};
+            if (!entry_used[r])
+              fail(c, $sformatf("read without an entry while read way %0d of its bucket has not been named since link-up", w));
+            else if (entry_addr[r] == c.addr)
+              fail(c, $sformatf("read without an entry although read way %0d of its bucket was last named for its address", w));
+          end
+        end
         default: ;
       endcase
       if (!c.write && c.op != OP_RAW && write_pending(c.addr))
         fail(c, "read sent without read after write while a write to that address is pending at the scheduler");
+
+      c.ready_cycle = cycle + retire_delay + (retire_jitter > 0 ? $urandom_range(retire_jitter) : 0);
+      if (c.op == OP_NO_ENTRY)
+        return c;
 
       // table update
       entry_used[e] = 1;
@@ -249,11 +276,25 @@ package amx_scheduler_pkg;
         else
           pending_writes[c.addr] = 1;
       end
-      c.ready_cycle = cycle + retire_delay + (retire_jitter > 0 ? $urandom_range(retire_jitter) : 0);
       outstanding.push_back(c);
       if (outstanding.size() > max_outstanding)
         max_outstanding = outstanding.size();
       return c;
+    endfunction
+
+    // a read way whose last command retired well before the read was accepted was free at its L1
+    function void settled_check(amx_link_command c);
+      int r;
+      amx_link_command last;
+      if (c.op != OP_NO_ENTRY || c.write || c.accept_cycle < 0)
+        return;
+      for (int w = 0; w < WAYS; w++) begin
+        r = {1'b0, w[0], c.bucket};
+        last = entry_used[r] ? entry_last[r] : null;
+        if (last != null && last.retired && c.accept_cycle - last.retire_cycle >= RETIRE_SETTLE)
+          fail(c, $sformatf("read without an entry accepted at fab cycle %0d, %0d cycles after the retire of read way %0d (command %0d)",
+                            c.accept_cycle, c.accept_cycle - last.retire_cycle, w, last.index));
+      end
     endfunction
 
     function bit eligible(amx_link_command c, longint cycle);
@@ -304,13 +345,14 @@ package amx_scheduler_pkg;
     endfunction
 
     // retires that name one entry must leave in command order
-    function void retire_done();
+    function void retire_done(longint fab_edge);
       amx_link_command c;
       c = offered;
       offered = null;
       if (c == null)
         return;
       c.retired = 1;
+      c.retire_cycle = fab_edge;
       foreach (outstanding[i])
         if (outstanding[i] == c) begin
           outstanding.delete(i);

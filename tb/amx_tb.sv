@@ -69,6 +69,7 @@ module amx_tb;
   bit judging;
   longint fab_cycle;
   longint pc_cycle[NUM_SLICES];
+  longint pc_sampled[NUM_SLICES];
   realtime pc_rise[NUM_SLICES];
   longint last_progress_cycle;
 
@@ -181,6 +182,7 @@ module amx_tb;
 
     always @(negedge tick) begin
       edge_index = pc_cycle[i] + 1;
+      pc_sampled[i] = edge_index;
       if (fab_edges_released[i] < 3)
         pc_edges_after = 0;
       else if (pc_edges_after < 3 && pc_rise[i] > fab_end_release[i])
@@ -212,6 +214,7 @@ module amx_tb;
         if (sch_cmd_valid[i] === 1'b1) begin
           command = links[i].command(sch_cmd_data[EGRESS_W * i +: EGRESS_W], edge_index);
           model.link_command(i, command);
+          links[i].settled_check(command);
           link_commands[i]++;
           if (edge_index >= window_start[i] && edge_index < window_start[i] + window_length)
             window_count[i]++;
@@ -222,7 +225,7 @@ module amx_tb;
           rtr_valid = 1'b1;
           rtr_data = retire.retire_word();
           if (sch_rtr_ready[i] === 1'b1)
-            links[i].retire_done();
+            links[i].retire_done(fab_cycle);
         end
         else begin
           rtr_valid = 1'b0;
@@ -437,10 +440,12 @@ module amx_tb;
     end
   endtask
 
+  // A link whose falling edge has passed since its last rising edge has already sampled the next edge,
+  // so its window starts at the edge after that one.
   task automatic open_window(int length);
     window_length = length;
     for (int i = 0; i < NUM_SLICES; i++) begin
-      window_start[i] = pc_cycle[i] + 1;
+      window_start[i] = pc_sampled[i] + 1;
       window_count[i] = 0;
     end
   endtask
@@ -452,7 +457,7 @@ module amx_tb;
       @(negedge fab_tick);
       open = 0;
       for (int i = 0; i < NUM_SLICES; i++)
-        if (pc_cycle[i] < window_start[i] + window_length)
+        if (pc_sampled[i] < window_start[i] + window_length - 1)
           open = 1;
     end
   endtask
@@ -693,6 +698,7 @@ module amx_tb;
     for (int i = 0; i < NUM_SLICES; i++) begin
       links[i] = new(i);
       pc_cycle[i] = 0;
+      pc_sampled[i] = 0;
       pc_rise[i] = 0.0;
       link_commands[i] = 0;
       window_start[i] = 64'h7fff_ffff_ffff_0000;

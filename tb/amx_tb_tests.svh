@@ -323,7 +323,7 @@ task automatic test_hazards();
       wait_quiet(300, "hazards retire race");
     end
 
-  // full bucket: the third insert replays until a retire frees a way
+  // full write bucket: the third write replays until a retire frees a way
   link = $urandom_range(NUM_SLICES - 1);
   bucket = $urandom_range(BUCKETS - 1);
   list.delete();
@@ -346,6 +346,8 @@ task automatic test_hazards();
     bench_fail($sformatf("full bucket: slice %0d replay counter stayed at %0d", link, counter_value));
   release_link(link);
   wait_quiet(500, "hazards full write bucket");
+
+  // full read bucket: reads of a third address go without an entry, a replay or an outstanding count
   bucket = (bucket + 7) % BUCKETS;
   list.delete();
   while (list.size() < 3) begin
@@ -353,12 +355,38 @@ task automatic test_hazards();
     if (!contains(list, b))
       list.push_back(b);
   end
+  reg_read(counter_addr(link, 1), replays_before);
   hold_link(link);
-  for (int n = 0; n < 3; n++)
-    send(3, 1'b0, 1'b0, list[n], EXPECT_NEW);
+  seen = links[link].total;
+  send(3, 1'b0, 1'b0, list[0], EXPECT_NEW);
+  send(3, 1'b0, 1'b0, list[1], EXPECT_NEW);
+  send(3, 1'b0, 1'b0, list[2], EXPECT_NO_ENTRY);
+  send(3, 1'b0, 1'b0, list[2], EXPECT_NO_ENTRY);
+  wait_acked(300, "hazards full read bucket");
+  wait_cycles(20);
+  if (links[link].total - seen != 4)
+    bench_fail($sformatf("full read bucket: link %0d carried %0d of four reads with both read ways pending", link,
+                         links[link].total - seen));
+  reg_expect(counter_addr(link, 1), replays_before, "full read bucket: replays after two reads without an entry");
+  reg_expect(counter_addr(link, 3), 32'd2, "full read bucket: outstanding after two reads without an entry");
+
+  // a read of that address behind its pending write needs a read entry, so it replays until a read way frees
+  send(4, 1'b1, 1'b0, list[2], EXPECT_NEW);
+  send(4, 1'b0, 1'b0, list[2], EXPECT_RAW);
   wait_cycles(60);
+  if (links[link].total - seen != 5)
+    bench_fail($sformatf("full read bucket: link %0d carried %0d commands after a write and a read of a third address, expected the write alone",
+                         link, links[link].total - seen - 4));
+  reg_read(counter_addr(link, 1), counter_value);
+  if (counter_value == replays_before)
+    bench_fail($sformatf("full read bucket: slice %0d replay counter stayed at %0d with a read after write waiting for a read way",
+                         link, counter_value));
+  links[link].release_address(list[0]);
+  wait_acked(300, "hazards read after write in a full read bucket");
+  wait_cycles(20);
   release_link(link);
   wait_quiet(500, "hazards full read bucket");
+  reg_expect(counter_addr(link, 3), 32'd0, "full read bucket: outstanding after every retire");
 
   // outstanding limit: retires held until 255 commands of one slice are out
   a = random_address();
