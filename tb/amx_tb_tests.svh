@@ -5,17 +5,30 @@ function automatic bit contains(logic [35:0] list[$], logic [35:0] value);
   return 0;
 endfunction
 
-task automatic test_workload();
-  logic [35:0] base;
-  set_policy(2, 0, 4, 0, 1'b0);
+// one draw of stream offsets and write mix, measured from empty tables
+task automatic workload_draw(int seed, output real rate);
+  logic [35:0] base[NUM_PORTS];
+  string offsets;
+  string counts;
+  int commands;
+
+  // Reseeding makes the offsets and the mix depend on the seed alone, and not on how much of the
+  // generator the traffic of the previous draw used.
+  void'($urandom(seed));
+  offsets = "";
   for (int p = 0; p < NUM_PORTS; p++) begin
-    base = random_address();
-    for (int n = 0; n < 2600; n++)
-      send(p, $urandom_range(9) < 3, 1'b0, base + 36'(n));
+    base[p] = random_address();
+    offsets = {offsets, $sformatf(" %09h", base[p])};
   end
 
+  // a port takes at most one command per fab_clk cycle
+  commands = 250 + WORKLOAD_WINDOW * 5 / 4 + 16;
+  for (int p = 0; p < NUM_PORTS; p++)
+    for (int n = 0; n < commands; n++)
+      send(p, $urandom_range(9) < 3, 1'b0, base[p] + 36'(n));
+
   wait_cycles(250);
-  open_window(1600);
+  open_window(WORKLOAD_WINDOW);
   wait_window();
   for (int p = 0; p < NUM_PORTS; p++)
     if (stimulus[p].size() == 0)
@@ -23,9 +36,37 @@ task automatic test_workload();
   stop_stimulus();
   wait_quiet(3000, "workload drain");
 
+  rate = window_rate();
+  counts = "";
   for (int i = 0; i < NUM_SLICES; i++)
-    $display("note: link %0d carried %0d commands in %0d pc_clk cycles", i, window_count[i], window_length);
-  $display("FIGURE commands_per_cycle %0.4f", window_rate());
+    counts = {counts, $sformatf(" %0d", window_count[i])};
+  $display("note: workload seed %0d offsets%s", seed, offsets);
+  $display("note: workload seed %0d links%s in %0d pc_clk cycles, commands_per_cycle %0.4f", seed, counts,
+           WORKLOAD_WINDOW, rate);
+endtask
+
+task automatic test_workload();
+  int run_seed;
+  int seed;
+  real rate;
+  real lowest;
+  int lowest_seed;
+  set_policy(2, 0, 4, 0, 1'b0);
+
+  // The run seed is read from the simulator's own plusarg, so that a run with another seed measures
+  // other draws.
+  if (!$value$plusargs("verilator+seed+%d", run_seed))
+    run_seed = 1;
+  for (int draw = 0; draw < WORKLOAD_DRAWS; draw++) begin
+    seed = WORKLOAD_DRAWS * run_seed + draw;
+    workload_draw(seed, rate);
+    if (draw == 0 || rate < lowest) begin
+      lowest = rate;
+      lowest_seed = seed;
+    end
+  end
+  $display("note: workload lowest of %0d draws at seed %0d", WORKLOAD_DRAWS, lowest_seed);
+  $display("FIGURE commands_per_cycle %0.4f", lowest);
 endtask
 
 task automatic test_latency();
@@ -282,7 +323,7 @@ task automatic test_hazards();
       wait_quiet(300, "hazards retire race");
     end
 
-  // full bucket: the third insert replays until a retire frees a way
+  // full write bucket: the third write replays until a retire frees a way
   link = $urandom_range(NUM_SLICES - 1);
   bucket = $urandom_range(BUCKETS - 1);
   list.delete();
@@ -305,6 +346,8 @@ task automatic test_hazards();
     bench_fail($sformatf("full bucket: slice %0d replay counter stayed at %0d", link, counter_value));
   release_link(link);
   wait_quiet(500, "hazards full write bucket");
+
+  // full read bucket: reads of a third address go without an entry, a replay or an outstanding count
   bucket = (bucket + 7) % BUCKETS;
   list.delete();
   while (list.size() < 3) begin
@@ -312,12 +355,38 @@ task automatic test_hazards();
     if (!contains(list, b))
       list.push_back(b);
   end
+  reg_read(counter_addr(link, 1), replays_before);
   hold_link(link);
-  for (int n = 0; n < 3; n++)
-    send(3, 1'b0, 1'b0, list[n], EXPECT_NEW);
+  seen = links[link].total;
+  send(3, 1'b0, 1'b0, list[0], EXPECT_NEW);
+  send(3, 1'b0, 1'b0, list[1], EXPECT_NEW);
+  send(3, 1'b0, 1'b0, list[2], EXPECT_NO_ENTRY);
+  send(3, 1'b0, 1'b0, list[2], EXPECT_NO_ENTRY);
+  wait_acked(300, "hazards full read bucket");
+  wait_cycles(20);
+  if (links[link].total - seen != 4)
+    bench_fail($sformatf("full read bucket: link %0d carried %0d of four reads with both read ways pending", link,
+                         links[link].total - seen));
+  reg_expect(counter_addr(link, 1), replays_before, "full read bucket: replays after two reads without an entry");
+  reg_expect(counter_addr(link, 3), 32'd2, "full read bucket: outstanding after two reads without an entry");
+
+  // a read of that address behind its pending write needs a read entry, so it replays until a read way frees
+  send(4, 1'b1, 1'b0, list[2], EXPECT_NEW);
+  send(4, 1'b0, 1'b0, list[2], EXPECT_RAW);
   wait_cycles(60);
+  if (links[link].total - seen != 5)
+    bench_fail($sformatf("full read bucket: link %0d carried %0d commands after a write and a read of a third address, expected the write alone",
+                         link, links[link].total - seen - 4));
+  reg_read(counter_addr(link, 1), counter_value);
+  if (counter_value == replays_before)
+    bench_fail($sformatf("full read bucket: slice %0d replay counter stayed at %0d with a read after write waiting for a read way",
+                         link, counter_value));
+  links[link].release_address(list[0]);
+  wait_acked(300, "hazards read after write in a full read bucket");
+  wait_cycles(20);
   release_link(link);
   wait_quiet(500, "hazards full read bucket");
+  reg_expect(counter_addr(link, 3), 32'd0, "full read bucket: outstanding after every retire");
 
   // outstanding limit: retires held until 255 commands of one slice are out
   a = random_address();
