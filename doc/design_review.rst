@@ -5,7 +5,9 @@ The plan was reviewed before design work against the statement of work, by worki
 through it and recomputing its budgets. Rows 1 to 12 are the findings of that review and rows S1 to
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
 yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
-Each fix is in the specification.
+Rows F1 to F11 work cases through the changes made after the RTL freeze (reads without an entry, the
+removed acknowledge bit and the generation reset). Where a case holds, the fix column gives the
+reason. Each fix is in the specification unless its row says it is open.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +166,120 @@ Each fix is in the specification.
        entry after link-up carries generation 1.
      - left for the bench: the link monitor is to check generation 1 on the first command of each
        entry after link-up (reset_pc, reset_fab, link_down).
+   * - F1
+     - Bucket b holds Y in rd0 and Z in rd1. W X is inserted into wr0 at L1 in cycle t, and R X
+       reaches L1 in cycle t+1. In a second sequence the retire of W X is applied in the cycle of
+       R X.
+     - holds
+     - The valid flop of wr0 is written at the edge that loads L2, so R X hits wr0. It is a RAW
+       read, needs a read entry and is replayed. In the second sequence the retire shows that W X
+       has completed, so R X is rightly sent as op no entry without a dependency.
+     - model: pipe_one_way. Not yet covered in the bench.
+   * - F2
+     - Bucket b holds Y in rd0 and Z in rd1. R X is sent as op no entry from L1 in cycle t, and a
+       second R X reaches L1 in cycle t+1 with the first in L2, or in cycle t+2 with it in L3. Had
+       the first offered a word for way 0 (its way field is 0), the second would hit rd0 and merge
+       into the entry of Y, and the scheduler would join it to the read of Y.
+     - holds
+     - A read without an entry writes no SRAM word, so L2 and L3 offer nothing for it and the
+       bypass gives Y and Z. The second R X is also sent as op no entry.
+     - model: pipe_one_way (L2 and L3 with one read way). Not yet covered in the bench.
+   * - F3
+     - Bucket b holds Y and Z in its read ways. R1 X is sent as op no entry, W X is inserted into
+       wr0, and R2 X follows.
+     - holds
+     - R2 X hits wr0 and is replayed until a retire frees a read way, when it is sent as RAW, or
+       frees wr0, when it is sent as op no entry. R1 X left nothing to merge into, so no later read
+       can take data from before W X. W X needs no read entry, because a write is never held back by
+       a pending read.
+     - model: pipe_one_way. Not yet covered in the bench.
+   * - F4
+     - Port 2 sends R X, which goes as op no entry, and then W X to the same slice. The scheduler
+       executes W X first, and R X returns the data of the later write.
+     - holds
+     - The rule changes nothing here. A read with an entry never held back a later write either,
+       and the scheduler rules leave the order of a read and a later write free. Only a read after a
+       write is ordered.
+     - Nothing to cover in the slice, since the order is free.
+   * - F5
+     - Ports 0 and 1 read Y and Z of bucket b without pause, so each retire of rd0 and rd1 meets a
+       newer merge and is dropped. Port 2 then sends W X and R X.
+     - holds
+     - R X needs a read entry and is replayed at the head of the ingress queue, so no read of Y or Z
+       reaches L1 behind it. The newest retires of Y and Z then free a way, or the retire of W X
+       lets R X go as op no entry. The slice cannot livelock.
+     - model: pipe_one_way (the pipeline drains), bench: hazards (a full bucket)
+   * - F6
+     - Ports 0, 1 and 2 read X in the same cycle at the hub while bucket b holds Y and Z in its
+       read ways. The combined read of ports 0 and 1 and the read of port 2 reach the slice in
+       either order.
+     - holds
+     - Both are sent as op no entry, the combined one with dup 1, and neither merges into the other.
+       The marker of lane 1 is released at the grant, whatever the slice decides. Ports 0 and 1 get
+       combined 1 and port 2 combined 0, because the top forms that bit from its own duplicate marks
+       and never used the removed slice bit.
+     - bench: split_dup for the combining and the status. Not yet covered with a full read bucket.
+   * - F7
+     - A read sent as op no entry gets no retire. A scheduler that returned credits with retires
+       would stop the link after 16 such reads, the egress FIFO would fill and every lookup would
+       replay. A scheduler that retired it would take the outstanding counter below the true count
+       and loosen the generation bound.
+     - holds
+     - The scheduler rules return a credit whenever a command leaves the queue and forbid a retire
+       for a read without an entry. Such a read neither advances a generation nor changes the
+       outstanding counter, so the bound of 255 still covers every generation in flight. A lookup
+       at 255 outstanding is replayed even when it would go without an entry, which is harmless.
+     - all bench runs (link monitor) for credits and retires, model: pipe_one_way for the counter,
+       bench: hazards for the limit of 255
+   * - F8
+     - A read without an entry carries write 0, way 0 and generation 0, and the interface
+       specification does not give its bucket field (bits 45:40). If the field holds the bucket, the
+       command carries the name of rd0 of that bucket. A scheduler that keys its accesses on table,
+       way and bucket would then join a later merge into rd0 (a read of Y) to the read of X and
+       return the data of X for Y. A reference model cannot check the field.
+     - low
+     - Open. The interface specification is to give the bucket field of a read without an entry and
+       to state in the scheduler rules that a merge never joins such a read. A scheduler that
+       follows the written rules is safe, since the command names no entry.
+     - Not yet covered.
+   * - F9
+     - R X is sent as op no entry and is still held by the scheduler when STATUS.idle reads 1, and
+       pc_rst_n[i] is then pulsed. The scheduler drops R X, and SLICE_i counter 2 does not grow. A
+       read without an entry that is in the egress FIFO when the fab_clk end enters link reset has
+       been acknowledged with status 0 and is also counted nowhere.
+     - low
+     - None. This holds as written, because STATUS.idle and counters 2 and 3 are specified to leave
+       out reads without an entry. STATUS.idle now means that no retire is awaited, and counter 2
+       counts the commands that get no retire, not every command that a link reset may lose. A mask
+       write after STATUS.idle reads 1 is still safe, because a pending read leaves nothing that a
+       later command checks.
+     - bench: regs for commands with an entry. Not yet covered for reads without an entry.
+   * - F10
+     - pc_rst_n[i] is pulsed while W X is outstanding in wr0 with generation 1. The fab_clk end
+       enters link reset first, and the scheduler retires W X while sch_link_up is still high. After
+       link-up a new W X is inserted into wr0, again with generation 1, so the late retire would
+       free it and a following R X would go without RAW.
+     - holds
+     - The late retire can only enter the retire FIFO before the pc_clk end enters reset, and that
+       reset clears the write pointer before the reset pulse ends, since the pulse is held until
+       every synchronizer has seen it. sch_rtr_ready is then low, the scheduler drops its state when
+       sch_link_up falls, and the fab_clk end inserts nothing until it sees sch_link_up again.
+       Resetting the generations to 0 makes the design depend on these points, where kept
+       generations would usually have rejected such a retire.
+     - model: link, bench: reset_pc. The generation 1 check of row M2 is not yet in the link
+       monitor.
+   * - F11
+     - Bucket b holds Y and Z in its read ways, kept valid by steady reads of Y and Z from ports 0
+       and 1. Port 2 reads X eight times. Each read of X is sent as op no entry, none merges, and
+       the scheduler gets eight accesses to X. Before the change the first read of X was replayed
+       until a way was freed, and the later ones merged into it. The statement of work has the
+       lookup merge repeated reads and insert the entry, and it holds where another document
+       disagrees.
+     - medium
+     - Open. No read returns wrong data, and the reason for the rule is the throughput given in the
+       specification, section RTL freeze. The specification does not yet state that a read in a full
+       read bucket is neither inserted nor merged into, as a departure from the statement of work.
+     - Not yet covered.
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

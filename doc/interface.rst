@@ -252,8 +252,10 @@ Link command
      - Link sequence number modulo 16, 0 for the first command after the link comes up.
 
 Bits 62:54 are 0 unless op is RAW. An entry is named by its table, way and bucket. A read without an
-entry names none, and its way and generation are 0. It is sent only when both read ways of its
-bucket hold other addresses and no write to its address is pending, so it has no dependency.
+entry names none. Its way and generation are 0 and its bucket field carries the bucket of its
+address, which the scheduler must not take as naming read way 0 of that bucket. It is sent only when
+both read ways of its bucket hold other addresses and no write to its address is pending, so it has
+no dependency.
 
 Retire
 ~~~~~~
@@ -299,7 +301,8 @@ break of any of them.
    order is free.
 3. A merge joins the newest access of its entry while the scheduler holds it. A merged read may take
    the data of that access after it has executed. A merged write whose access has already executed,
-   and a merge naming an entry that the scheduler no longer holds, are executed as new accesses.
+   and a merge naming an entry that the scheduler no longer holds, are executed as new accesses. A
+   merge never joins a read without an entry.
 4. A RAW read is executed after the write named by dep_way and dep_generation. A dependency on a
    write that the scheduler has already completed is satisfied.
 5. Execution order is otherwise free.

@@ -787,7 +787,10 @@ Three changes followed the freeze.
   drops the retire for it (interface specification, section Scheduler link), and pipe_one_way checks
   the rule. A write in a full write bucket is still replayed. Its entry is what a later read checks
   for RAW, so it cannot go without one, and holding it at L1 instead of replaying it would stall the
-  slice for just as long.
+  slice for just as long. The rule departs from the statement of work, by which a lookup merges
+  repeated reads and inserts the entry: repeated reads of an address whose bucket is full of other
+  reads are each sent to the scheduler instead of merging (design review row F11). No data is
+  wrong, and the departure stays open for the owner of the requirement.
 - The slice acknowledged with a second status bit, set on a merge, which the top never used. The bit
   is removed, and the acknowledge carries slc_ack_link_down alone (design review row M1).
 - The generations after a link reset were not specified. They are 0, as the RTL already set them
