@@ -6,7 +6,8 @@ through it and recomputing its budgets. Rows 1 to 12 are the findings of that re
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
 yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
 Rows F1 to F11 work cases through the changes made after the RTL freeze (reads without an entry, the
-removed acknowledge bit and the generation reset). Where a case holds, the fix column gives the
+removed acknowledge bit and the generation reset). Rows C1 to C4 come from the routed top and the
+workload run. Where a case holds, the fix column gives the
 reason. Each fix is in the specification unless its row says it is open.
 
 .. list-table::
@@ -164,8 +165,8 @@ reason. Each fix is in the specification unless its row says it is open.
      - low
      - Every link reset sets the generations to 0, as the RTL does, so the first command that names an
        entry after link-up carries generation 1.
-     - left for the bench: the link monitor is to check generation 1 on the first command of each
-       entry after link-up (reset_pc, reset_fab, link_down).
+     - bench: reset_pc, reset_fab and link_down (the link monitor checks generation 1 on the first
+       command of each entry after link-up)
    * - F1
      - Bucket b holds Y in rd0 and Z in rd1. W X is inserted into wr0 at L1 in cycle t, and R X
        reaches L1 in cycle t+1. In a second sequence the retire of W X is applied in the cycle of
@@ -174,7 +175,8 @@ reason. Each fix is in the specification unless its row says it is open.
      - The valid flop of wr0 is written at the edge that loads L2, so R X hits wr0. It is a RAW
        read, needs a read entry and is replayed. In the second sequence the retire shows that W X
        has completed, so R X is rightly sent as op no entry without a dependency.
-     - model: pipe_one_way. Not yet covered in the bench.
+     - model: pipe_one_way, bench: hazards (the replay of the first sequence; the second sequence
+       is not driven)
    * - F2
      - Bucket b holds Y in rd0 and Z in rd1. R X is sent as op no entry from L1 in cycle t, and a
        second R X reaches L1 in cycle t+1 with the first in L2, or in cycle t+2 with it in L3. Had
@@ -192,7 +194,7 @@ reason. Each fix is in the specification unless its row says it is open.
        frees wr0, when it is sent as op no entry. R1 X left nothing to merge into, so no later read
        can take data from before W X. W X needs no read entry, because a write is never held back by
        a pending read.
-     - model: pipe_one_way. Not yet covered in the bench.
+     - model: pipe_one_way, bench: hazards (R2 X replayed behind W X)
    * - F4
      - Port 2 sends R X, which goes as op no entry, and then W X to the same slice. The scheduler
        executes W X first, and R X returns the data of the later write.
@@ -266,8 +268,7 @@ reason. Each fix is in the specification unless its row says it is open.
        sch_link_up falls, and the fab_clk end inserts nothing until it sees sch_link_up again.
        Resetting the generations to 0 makes the design depend on these points, where kept
        generations would usually have rejected such a retire.
-     - model: link, bench: reset_pc. The generation 1 check of row M2 is not yet in the link
-       monitor.
+     - model: link, bench: reset_pc with the link monitor's generation 1 check (row M2)
    * - F11
      - Bucket b holds Y and Z in its read ways, kept valid by steady reads of Y and Z from ports 0
        and 1. Port 2 reads X eight times. Each read of X is sent as op no entry, none merges, and
@@ -277,9 +278,42 @@ reason. Each fix is in the specification unless its row says it is open.
        disagrees.
      - medium
      - Open. No read returns wrong data, and the reason for the rule is the throughput given in the
-       specification, section RTL freeze. The specification does not yet state that a read in a full
-       read bucket is neither inserted nor merged into, as a departure from the statement of work.
-     - Not yet covered.
+       specification, section RTL freeze, which states the departure from the statement of work. It
+       stays open for the owner of the requirement.
+     - bench: hazards (reads into a full read bucket go without an entry, no replay)
+   * - C1
+     - The hub's gated branch has clock gates whose registers spread over up to 324 um, and the tree
+       stage times every clock wire on M5. Routed, the gated leaf nets run on M2 to M4 and the trunk
+       and H-tree nets detour through the rows above the slices, so the gated registers are clocked
+       about 206 ps after the ungated ones they feed.
+     - high
+     - Clock gates are copied per 40 um cluster of their registers, the H-tree runs 42 um higher and
+       the sink clusters are bounded. The global route stage reports fab_clk on global routes beside
+       the tree stage's estimate. Open: fab_clk across the hierarchy still misses 600 ps and 100 ps.
+     - runs: top-route-3 (the cause), top-cts-4 (placement and global-route estimates), top-cts-5
+   * - C2
+     - In shift every register runs on scan_clk, but the cfg_clk and pc_clk registers are clocked
+       400 to 600 ps before the fab_clk ones, so the register bridge, the outputs referenced to the
+       mean scan_clk arrival and the pc_clk to fab_clk paths in each slice miss hold.
+     - high
+     - Each pc_clk and cfg_clk mux's test input is delayed until its registers meet the fab_clk
+       registers in shift (the slice's pc_clk pin by the difference of its two internal trees). The
+       functional inputs are not touched. Open until a routed top is signed off in shift.
+     - runs: top-route-3 and flat-timing-3 (the misses), top-cts-5 (the legs on placement parasitics)
+   * - C3
+     - The scan_clk port drives the eight pc_clk muxes along the slice row unbuffered, 1.065 ns of
+       slew, and neither the tree stage nor repair_design touches a clock net.
+     - medium
+     - scan_clk gets a buffer at its port and a spine down the west channel and along the link
+       strip, with a tap for each pc_clk mux.
+     - runs: top-route-3 (the slew), top-cts-5 (the spine)
+   * - C4
+     - Under linear streams a slice replayed 9% to 18% of its lookups on full buckets, which kept the
+       workload under 6.4 commands per cycle.
+     - high
+     - A read into a full read bucket goes without an entry (rows F1 to F11). Writes into a full
+       write bucket still replay, and they hold the goal at 6.3940 in the lowest of four draws.
+     - bench: workload and hazards, model: pipe_one_way; run: bench-workload
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

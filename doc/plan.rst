@@ -758,7 +758,7 @@ the commands that name an entry.
      - R A0 fills the read way, W A1 is inserted, and R A1 finds the read way taken and is sent
        without an entry and so without a dependency. The scheduler executes it before W A1, and the
        read returns data older than a write sent before it.
-     - bench: hazards (not yet in the testbench)
+     - bench: hazards
 
 Writing the model required two decisions on the scheduler. A merge joins the newest access of its
 entry while the scheduler holds it. A read that joins an access already executed takes its data, and
