@@ -65,5 +65,20 @@ Outcome
 
 The tree stage's estimate is not within 5% of the routed layers' estimate, and the overflow rules out
 detailed routing, so the run stops here. The gate copies cut the tree stage's hold buffers by 22%.
-The next change moves the two FIFOs beside the hub (ports 3 and 4) to the south edge of the strip,
-out of the band that the hub's nets and the H-tree cross (top-cts-6).
+
+Floorplan change tried after it
+-------------------------------
+
+Commit 420b665 moved the two FIFOs beside the hub (ports 3 and 4) to the south edge of the strip, out
+of the band that the hub's nets and the H-tree cross. The top ran again from synthesis on the changed
+RTL (commit a5c6917) against the slice of slice-route-5. Global placement took 597 s, and the
+detailed placement stage then stopped in its congestion estimate, at the second extra round:
+
+::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (849, 352) usage=65535 limit=3300
+
+A usage of 65535 is a 16-bit counter at its end, at a grid edge near x 458 um and y 190 um, away
+from both FIFOs. Whether the move or the changed netlist led the router there was not found in this
+run. The move was taken back, so the committed floorplan is that of top-cts-5, and the top has not
+yet been placed on the changed RTL. The congestion over the fourth FIFO stays open.

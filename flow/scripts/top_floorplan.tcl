@@ -70,23 +70,10 @@ set ram_master [[lindex $rams 0] getMaster]
 set ram_w [um [$ram_master getWidth]]
 set ram_h [um [$ram_master getHeight]]
 set keep_outs {}
-set strip_y0 [expr {$south + $slice_h}]
+set ram_y [sram_row [expr {$core_y1 - $ram_h - 1.0}] $ram_master]
 foreach ram $rams {
   if {![regexp {column\D*(\d)} [$ram getName] -> port]} {
     utl::error FLW 52 "cannot tell the port of [$ram getName]"
-  }
-
-  # The hub's nets to the outer columns cross the north half of the strip above
-  # the FIFOs beside the hub, where a FIFO leaves only M6 across its 16.8 um
-  # (top-route-1: 532 overflows over the fourth FIFO, 391 of 418 in top-cts-5),
-  # so those two stand at the south edge of the strip.
-  if {$port in {3 4}} {
-    set ram_y [sram_row [expr {$strip_y0 + 4.0}] $ram_master]
-    if {$ram_y < $strip_y0 + 0.54} {
-      utl::error FLW 53 "no row for [$ram getName] above the slices"
-    }
-  } else {
-    set ram_y [sram_row [expr {$core_y1 - $ram_h - 1.0}] $ram_master]
   }
   if {$port < 4} {
     set x [expr {[slice_x $port] + 2 * $site_w}]
@@ -149,6 +136,7 @@ for {set i 0} {$i < 8} {incr i} {
   set_io_pin_constraint -pin_names [dict get $north $i] -region top:$x0-$x1
   set_io_pin_constraint -pin_names [dict get $south_pins $i] -region bottom:$x0-$x1
 }
+set strip_y0 [expr {$south + $slice_h}]
 set_io_pin_constraint -pin_names [concat $west cfg_clk scan_clk] -region left:$strip_y0-[expr {$die_h - 4}]
 
 # Each pc_clk pin stands under its slice's own pc_clk pin, and fab_clk at the
