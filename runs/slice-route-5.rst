@@ -42,6 +42,12 @@ of 80 behind one buffer) to the generation flops of bucket 17, 3.6 ps short at S
 threshold swap stopped with 32 endpoints under its 30 ps margin. The changed L1 decision is not on
 the worst paths.
 
+A second ECO with the swap's margin at 45 ps in place of 30 ps (commit 7a0bcd2, in a work folder of
+its own) swapped 279 cells in place of 144 and rerouted 1,421 nets. It ended worse, at -9.4 ps at SS
+(10 endpoints) and -0.6 ps of hold at FF, because the swap's rounds stop before the worst path and the
+new routes moved. The margin went back to 30 ps. The decode's fan-out of 80 behind one buffer is the
+cause to take up next, in the netlist rather than by threshold.
+
 Stage times: tree 366 s, global route 146 s, detailed route 899 s, ECO 1,044 s (both attempts),
 final 86 s, views 17 to 19 s each.
 
