@@ -19,11 +19,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The width is the slice pitch of the top less a channel. The height follows
-# from the synthesized area at the target utilization. Taps, port buffers and
+# The width is the slice pitch of the top less a channel. The height followed
+# from the synthesized area at the target utilization until the RTL freeze, and
+# is kept since. Taps, port buffers and
 # the repairs of placement add 2 to 4% to that area, more when timing is missed,
 # so the core allows 3%.
 export SLICE_WIDTH = 60.048
+export SLICE_HEIGHT = 140.94
 export CORE_MARGIN = 0.54
 export TARGET_UTILIZATION = 53
 export AREA_GROWTH = 3

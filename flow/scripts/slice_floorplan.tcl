@@ -34,11 +34,16 @@ set margin $::env(CORE_MARGIN)
 set die_w $::env(SLICE_WIDTH)
 set core_w [expr {$die_w - 2 * $margin}]
 set area [expr {$area * (1 + $::env(AREA_GROWTH) / 100.0)}]
-set rows [expr {int(ceil($area * 100.0 / $::env(TARGET_UTILIZATION) / $core_w / $row_h))}]
-set core_h [expr {$rows * $row_h}]
-set die_h [expr {$core_h + 2 * $margin}]
-utl::info FLW 4 [format "%.0f um2 of cells and SRAMs at %s%% need a core of %.3f x %.3f um, die %.3f x %.3f um" \
-  $area $::env(TARGET_UTILIZATION) $core_w $core_h $die_w $die_h]
+set needed [expr {int(ceil($area * 100.0 / $::env(TARGET_UTILIZATION) / $core_w / $row_h)) * $row_h}]
+utl::info FLW 4 [format "%.0f um2 of cells and SRAMs at %s%% need a core of %.3f x %.3f um" \
+  $area $::env(TARGET_UTILIZATION) $core_w $needed]
+
+# The outline was frozen with the RTL, and a later RTL change keeps it: the
+# changed RTL of slice-route-5 would have added a row and broken the die-area goal.
+set die_h $::env(SLICE_HEIGHT)
+set core_h [expr {$die_h - 2 * $margin}]
+utl::info FLW 5 [format "frozen outline %.3f x %.3f um, core %.3f x %.3f um, %.1f%% of the core at synthesis" \
+  $die_w $die_h $core_w $core_h [expr {100.0 * $area / (1 + $::env(AREA_GROWTH) / 100.0) / $core_w / $core_h}]]
 
 # die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \

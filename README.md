@@ -16,8 +16,10 @@ setup at SS, shift-mode hold, slew, static drop and its clock targets. After the
 RTL changed once, for throughput and two review findings (the specification, section RTL freeze): a
 read into a read bucket full of other addresses goes without a table entry, the slice's unused
 merged acknowledge bit is gone, and generations restart at 0 on a link reset. The slice is built
-from the changed RTL to its views (slice-route-5) but not yet signed off, and the top is not yet
-built against it.
+from the changed RTL to its views (slice-route-5), and its sign-off run (`signoff run
+signoff/amx_slice.toml -j 6`, not recorded) passed 27 checks and failed slack (-3.6 ps at SS) and the
+die-area goal (8,479.4 um2, since its floorplan added a row for the changed RTL; the outline is now
+kept at the frozen 60.048 x 140.94 um). The top is not yet built against it.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -105,8 +107,9 @@ Open, each with its figure in signoff/pending:
   port's rejoin slots (runs/bench-workload.rst)
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
-- the slice from the changed RTL (slice-route-5): setup -3.6 ps at SS on 7 endpoints, sign-off not
-  yet run, and the top not rebuilt against it
+- the slice from the changed RTL (slice-route-5): setup -3.6 ps at SS on 7 endpoints (a 45 ps swap
+  margin made it -9.4 ps) and its die area one row over the frozen outline, which the floorplan now
+  keeps; to be rebuilt, and the top rebuilt against it
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
 
 Release 1.0 is not made: it waits for both levels' final databases and a `make signoff` from a clean
