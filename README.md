@@ -19,7 +19,7 @@ merged acknowledge bit is gone, and generations restart at 0 on a link reset. Th
 from the changed RTL to its views (slice-route-5), and its sign-off run (`signoff run
 signoff/amx_slice.toml -j 6`, not recorded) passed 27 checks and failed slack (-3.6 ps at SS) and the
 die-area goal (8,479.4 um2, since its floorplan added a row for the changed RTL; the outline is now
-kept at the frozen 60.048 x 140.94 um). The top is not yet built against it.
+kept at the frozen 60.048 x 140.94 um). The top is built against it to global route (top-cts-6) and stops there on 521 overflows over the fourth port FIFO.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -51,12 +51,12 @@ judged against the new ones.
 | Slice static IR drop | 0.6% | 0.45% VDD, 0.43% VSS | slice-route-4 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 248.5 ps, 38.8 ps; changed RTL 246.8 ps, 45.9 ps | slice-route-4, slice-route-5 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 163.3 ps, 18.1 ps | slice-route-3 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps (missed); redesigned tree 565.3 to 671.7 ps, 106.5 ps on placement parasitics, 654.2 to 842.8 ps at the top's registers (188.6 ps) on global routes | flat-timing-3, top-cts-4, top-cts-5 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps (missed); redesigned tree 565.3 to 671.7 ps, 106.5 ps on placement parasitics, 654.2 to 842.8 ps at the top's registers (188.6 ps) on global routes; changed RTL 678.5 to 821.7 ps (143.2 ps) | flat-timing-3, top-cts-4, top-cts-5, top-cts-6 |
 | Hold-buffer area per level | 8% of cell area | slice 7.12% (changed RTL 6.91%), top 16.33% (missed) | hold-buffers, slice-route-5 |
 | SLVT share | 32% of cells | slice 20.5%, top 18.3% | metrics-3 |
 | Slice utilization (floorplan target) | 53% | 52% placed, 59.2% routed | slice-place-3, metrics |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-3 |
-| Top global-route overflow | none | 532 over the fourth port FIFO; 820, 391 of 418 boxes over the same FIFO (missed) | top-route-1, top-cts-5 |
+| Top global-route overflow | none | 532 over the fourth port FIFO; 820 and 521 over the same FIFO (missed) | top-route-1, top-cts-5, top-cts-6 |
 | Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps) | top-route-3 |
 | Top hold, extracted, SS / TT / FF | met | func +22.1 / +14.7 / +1.8 ps; shift -619.5 / -529.2 / -485.6 ps, output hold -463.9 ps (missed) | top-route-3 |
 | Top slew and capacitance | Liberty limits | 157 pins over 320 ps at SS, 2 over 46.08 fF (missed) | top-route-3 |
