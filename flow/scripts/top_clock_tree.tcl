@@ -288,15 +288,15 @@ foreach entry $sram_clocks {
 # The slice's view gives the spread of its own tree behind the fab_clk pin. Each
 # column is delayed to its slice's mean register arrival, the hub to the mean of all
 # eight, by buffers at the branch root, measured at SS in up to four rounds.
-proc slice_tree {lib} {
+proc slice_tree {lib {pin fab_clk}} {
   set file [open $lib]
   set text [read $file]
   close $file
   set found {}
   foreach type {min max} {
-    if {![regexp "pin\\(\"fab_clk\"\\).*?timing_type : ${type}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"\\)" \
+    if {![regexp "pin\\(\"$pin\"\\).*?timing_type : ${type}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"\\)" \
         $text -> value]} {
-      utl::error FLW 72 "$lib gives no ${type}_clock_tree_path on fab_clk"
+      utl::error FLW 72 "$lib gives no ${type}_clock_tree_path on $pin"
     }
     lappend found $value
   }
@@ -540,21 +540,7 @@ proc scan_leg_counts {} {
   return $counts
 }
 
-proc slice_pc_tree {lib} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach type {min max} {
-    if {![regexp "pin\\(\"pc_clk\"\\).*?timing_type : ${type}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\"\\)" \
-        $text -> value]} {
-      utl::error FLW 79 "$lib gives no ${type}_clock_tree_path on pc_clk"
-    }
-    lappend found $value
-  }
-  return $found
-}
-set slice_pc_tree_slow [slice_pc_tree $::env(SLICE_LIB_SLOW)]
+set slice_pc_tree_slow [slice_tree $::env(SLICE_LIB_SLOW) pc_clk]
 
 # The scan_clk port drives every mux from the west edge. A buffer beside the
 # port takes the fab_clk and cfg_clk muxes, and a spine down the west channel
