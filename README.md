@@ -100,7 +100,8 @@ Open, each with its figure in signoff/pending:
 - the top's static drop, 8.50% / 6.17% against 2.4%: the committed grid is not yet built through
   routing
 - the top's congestion over the fourth port FIFO
-- the top's hold buffers, 16.33% against 8%: scan inputs hold 61.6% of their area, port FIFO inputs
+- the top's hold buffers, 16.33% against 8% (top-route-3); the redesigned tree stage adds 9.12%
+  where it added 12.92% (top-cts-6, top-cts-3), before the ECO. Scan inputs hold 61.6% of their area, port FIFO inputs
   7.6% and slice inputs 5.6% (hold-buffers); about 1,240 sit on link inputs into the slices, whose
   budgets count from the pc_clk pin because the top has no pc_clk register
 - throughput (6.3940 against 6.4 in the lowest of four draws): full write buckets still stall a slice, and with it every
