@@ -24,7 +24,8 @@ STAGES = {
         ("global_route", "global_route.tcl", "5_1_grt.odb"),
         ("detail_route", "detail_route.tcl", "5_2_route.odb"),
         ("eco", "slice_eco.tcl", "5_3_eco.odb"),
-        ("final", "final.tcl", "6_final.odb"),
+        ("eco_swap", "extracted_swap.tcl", "5_4_swap.odb"),
+        ("final", "final.tcl", "6_final.odb", {"FINAL_INPUT": "5_4_swap.odb"}),
         ("view_slow", "slice_view.tcl", "amx_slice_slow.lib", {"VIEW_CORNER": "slow"}),
         ("view_typical", "slice_view.tcl", "amx_slice_typical.lib", {"VIEW_CORNER": "typical"}),
         ("view_fast", "slice_view.tcl", "amx_slice_fast.lib", {"VIEW_CORNER": "fast"}),
@@ -43,6 +44,14 @@ STAGES = {
         ("eco", "top_eco.tcl", "5_3_eco.odb"),
         ("final", "final.tcl", "6_final.odb"),
     ],
+}
+
+# A congestion report is written only when there is congestion, so the one of
+# an earlier run is removed before its stage runs again.
+STALE_REPORTS = {
+    "detail_place": ["3_place_congestion.rpt"],
+    "global_route": ["5_1_grt_congestion*.rpt"],
+    "eco": ["5_3_eco_congestion.rpt"],
 }
 
 SCRIPTS = Path("flow/scripts")
@@ -125,6 +134,10 @@ def main():
             print(f"{args.level} {name}: inputs unchanged, kept {results / output}")
         else:
             stamp.unlink(missing_ok=True)
+            reports = work / "reports/asap7" / args.level / "base"
+            for pattern in STALE_REPORTS.get(name, []):
+                for path in reports.glob(pattern):
+                    path.unlink()
             start = time.time()
             if name == "synth":
                 subprocess.run(make + ["clean_synth"], check=True, capture_output=True)

@@ -40,6 +40,9 @@ foreach bterm [$block getBTerms] {
 # SRAM clock pins on a register leaf
 # A leaf that also reaches an SRAM clock pin some way off had the slowest clock
 # slew of the tree, so each SRAM gets a buffer of its own beside its pins.
+# The two clock pins take 50 fF, on which a BUFx4 gave 140 ps of slew and
+# clocked the SRAM 84 ps after its leaf (slice built on the frozen outline,
+# setup -15.5 ps from the read data), so the buffer is a BUFx12f.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeregfile* [[$inst getMaster] getName]]} {
@@ -87,7 +90,7 @@ if {!$eco_needed && ![timing_missed $corners $hold_margin]} {
     set pin [$inst findITerm rclk]
     lassign [$pin getAvgXY] found x y
     set net [$pin getNet]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
       -load_pins [list [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]] \
       -location [list [um $x] [um $y]] -buffer_name eco_clk_[regsub -all {\W} [$inst getName] _]
   }

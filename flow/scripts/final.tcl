@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] route_timing.tcl]
 
 set corners {slow typical fast}
-open_routed 5_3_eco.odb $corners
+# the slice's last stage swaps thresholds on extracted parasitics
+set routed [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_eco.odb"}]
+open_routed $routed $corners
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
