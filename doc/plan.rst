@@ -633,10 +633,12 @@ about 24% of the 24,330 um2 strip (estimate).
      - about 24%
      - estimate
 
-Each port column lies above its slice, and the hub at the middle of the strip. Each port FIFO sits
-at the north edge, at the end of its column away from the hub (ports 0 to 3 mirrored at the west
-end, ports 4 to 7 at the east end), with its pin edge toward the column logic and the hub and a 5.4
-um soft keep-out in front of it. Client port i has its pins on the north edge above slice i, and
+Each port column lies above its slice, and the hub at the middle of the strip. Each port FIFO lies
+on its side at the north edge, at the end of its column away from the hub (ports 0 to 3 at the west
+end, ports 4 to 7 at the east end), with its pin edge facing south to the column logic and a 5.4 um
+soft keep-out in front of it. Upright, the FIFO beside the hub blocked M2 and M4 over 16.8 um of the
+strip's height where the hub's nets cross it, and took 329 of the 332 global-route overflows of
+top-cts-6. On its side it blocks 6.1 um. Client port i has its pins on the north edge above slice i, and
 link i with the scan pins of slice i on the south edge below it. The register port, cfg_clk,
 scan_clk, the resets other than pc_rst_n and the top test pins are on the west edge within the
 height of the top strip. fab_clk enters on M4 at the northwest corner, where the spine tap is, and
@@ -648,12 +650,13 @@ Routing and power
 Slices route signals up to M5 and carry power on M5 and M6, with their supply pins on M6. The top
 routes signals up to M7, and its grid adds M7 straps every 2.7 um, M8 every 4.8 um and M9 every 50
 um. The M9 straps run under 16 um bump pads on a 50 um pitch for each rail, and the slices take
-their supply from M7 onto their M6 pins. Each SRAM has M5 straps of its own every 1.08 um across its
-M4 supply bars, tied to the M6 straps above. M7 and M8 are dense because the port FIFOs and table
-SRAMs each draw about 10 mA in sign-off's power analysis, and a sparser grid left 8.5% of drop at
+their supply from M7 onto their M6 pins. Each table SRAM has M5 straps of its own every 1.08 um across its
+M4 supply bars, tied to the M6 straps above, and each port FIFO, whose bars run north to south on
+its side, M6 straps every 1.08 um stacked down to them and tied to M7. M7 and M8 are dense because
+the port FIFOs and table SRAMs each draw about 10 mA in sign-off's power analysis, and a sparser grid left 8.5% of drop at
 the top's FIFOs and 1.3% at the slice's SRAMs (runs: top-route-3, slice-route-3, power-grid-1).
 
-The 3% static IR-drop limit is split into 2.0% for the top and 1.0% inside a slice, because the
+The 3% static IR-drop limit is split into 2.4% for the top and 0.6% inside a slice, because the
 drops of the two levels add. For IR analysis each 64x64 macro draws 1.5 mW and each 32x46 macro 1.0
 mW, so the SRAMs of one slice draw 6 mW and those of the top 8 mW.
 

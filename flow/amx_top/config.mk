@@ -48,10 +48,10 @@ export SCAN_CHAINS = 8
 export ASYNC_INPUTS = fab_rst_n cfg_rst_n pc_rst_n[*]
 
 # clock tree
-# The H-tree runs 42 um above the slices' north edge, in the middle of the top
-# strip, and a clock gate gets a copy for each group of its registers within
-# 40 um (half perimeter).
-export CLOCK_TREE_LIFT = 42.0
+# The H-tree runs 50 um above the slices' north edge, just under the port FIFOs,
+# and a clock gate gets a copy for each group of its registers within 40 um (half
+# perimeter).
+export CLOCK_TREE_LIFT = 50.0
 export CLOCK_GATE_SPAN = 40.0
 export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_CLUSTER_SIZE = 16

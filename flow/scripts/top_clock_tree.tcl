@@ -161,7 +161,13 @@ set tree_master BUFx16f_ASAP7_75t_SL
 set trunk_step 75.0
 set trunk_length [expr {abs($root_x - $mux_x) + abs($tree_y - $mux_y)}]
 set trunk_count [expr {int(ceil($trunk_length / $trunk_step))}]
-set net $mux_net
+
+# The mux's AO21x2 drove the first 75 um of trunk with 140 ps of slew, which cost
+# about 60 ps over the first two stages on global routes, so a trunk buffer
+# stands right beside it.
+set inst [place_buffer clk_trunk_0 $tree_master [expr {$mux_x + 1.0}] $mux_y]
+feed $inst $mux_net
+set net [drive $inst fab_clk_trunk_0]
 for {set k 1} {$k < $trunk_count} {incr k} {
   set fraction [expr {double($k) / $trunk_count}]
   set inst [place_buffer clk_trunk_$k $tree_master \

@@ -2,17 +2,16 @@ set ::top_parasitics global_routing
 source [file join [file dirname [info script]] top_repair.tcl]
 
 # global routing at the top
-# Placement's ten rounds left 160 overflows (M6 73, M4 69, M2 16) in the strip
-# between the fourth port FIFO and the hub's centre (top-place-3), and at this
-# stage each of fifty rounds took about 35 s, so the top keeps ten rounds and
-# lets the detailed router take what overflow remains. The slice's stage is
-# unchanged.
+# With the port FIFOs on their side, ten rounds left 31 overflows in the hub
+# west of the fourth column and thirty rounds none (top-cts-7), so the top
+# stops at thirty rounds, where fifty took about 35 s each before. The slice's
+# stage is unchanged.
 if {[info commands grt_global_route] eq ""} {
   rename global_route grt_global_route
   proc global_route {args} {
     set at [lsearch -exact $args -congestion_iterations]
     if {$at >= 0} {
-      lset args [expr {$at + 1}] 10
+      lset args [expr {$at + 1}] 30
     }
     if {"-start_incremental" ni $args} {
       lappend args -allow_congestion
