@@ -260,7 +260,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - not run
      - 12,707 um2 standard cells, tree-stage hold buffers 9.12%
    * - top-cts-7
-     - this record's commit
+     - 5b5241c
      - top with the port FIFOs on their side and a buffered trunk, to global route, against slice-route-6
      - -179.7 (SS, global routes, thirty rounds)
      - -28.409
