@@ -262,13 +262,13 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
    * - top-cts-7
      - 5b5241c
      - top with the port FIFOs on their side and a buffered trunk, to global route, against slice-route-6
-     - -179.7 (SS, global routes, thirty rounds)
-     - -28.409
+     - -365.5 (SS, global routes, flow stage, thirty rounds); -179.7 to -253.7 in sessions of their own
+     - -161.992
      - not read
-     - -26.9 SS on global routes, -51.7 FF (ten rounds), before the ECO
+     - -116.4 SS, -134.2 FF on global routes, before the ECO
      - 0 after placement; 31 after ten rounds of global route, 0 after thirty
      - not run
-     - tree-stage hold buffers 9.25%; fab_clk 619.6 to 740.3 ps at the top's registers on global routes
+     - tree-stage hold buffers 9.25%; fab_clk 641.7 to 850.1 ps at the top's registers on global routes (619.6 to 740.3 ps in a session of its own)
    * - views-1
      - 067ed45
      - hand-off views of top-route-3 and slice-route-4

@@ -65,9 +65,49 @@ top-cts-6, each at a cause read there:
      - -81.7 ps
      - -51.7 ps
 
-The figures for thirty rounds come from a session of their own on this tree database (scratch
-script, the flow's layer settings, four threads); the flow's global route stage keeps thirty rounds
-from here on (flow/scripts/top_global_route.tcl). A second session that also gave clock nets without
+The figures for thirty rounds in the table come from a session of their own on this tree database
+(scratch script, the flow's layer settings, slow corner only, four threads), without the stage's
+electrical repair. The flow's global route stage keeps thirty rounds from here on
+(flow/scripts/top_global_route.tcl), and run on the same tree database (four threads, 1,219 s) it
+ended far worse than that session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - top's registers, SS
+     - slice pins, SS
+     - setup, SS
+     - hold, SS / FF
+   * - flow stage, ten rounds (eight threads)
+     - 616.9 to 740.8 ps
+     - 408.0 to 431.3 ps
+     - -208.1 ps (981)
+     - -23.8 / -51.7 ps
+   * - scratch, thirty rounds
+     - 619.6 to 740.3 ps
+     - 410.4 to 446.7 ps
+     - -179.7 ps (544)
+     - -26.9 ps / not run
+   * - scratch, thirty rounds, then the stage's repair_design, incremental routes and detailed
+       placement
+     - 632.6 to 746.5 ps
+     - 422.3 to 459.4 ps
+     - -253.7 ps (1,323)
+     - -23.9 ps / not run
+   * - flow stage, thirty rounds (four threads, slow and fast corners)
+     - 641.7 to 850.1 ps
+     - 433.0 to 486.1 ps
+     - -365.5 ps (1,903)
+     - -116.4 / -134.2 ps
+
+All four routed without overflow after their rounds, bar the first (31). The stage's repair (98
+buffers on 60 nets for slew) and the incremental routes after it cost 74 ps of setup in the scratch
+session, and the flow stage lost another 110 ps and 100 ps of clock spread against it, which the
+differences between the sessions (the corners loaded, the thread count) have not been shown to
+explain. The clock's arrival on global routes is therefore not yet stable from one routing to the
+next, which is itself a cause to take up: the trunk, H-tree and gate-tree nets should be routed
+first and kept, or placed where their routes cannot detour. A second session that also gave clock nets without
 register sinks the layers M5 to M7 alone routed clean too, but put the top's registers at 612.0 to
 781.5 ps and setup at -245.8 ps, so the clock layers stay as they are.
 

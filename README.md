@@ -15,9 +15,9 @@ changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run
 signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks). The top's last routed database
 (top-route-3) is of the frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its
 clock targets. The top has since been rebuilt against slice-route-6 to global route (top-cts-7):
-with its port FIFOs on their side it routes globally without overflow, but its clock tree still
-reaches the gated hub registers about 120 ps after the ungated ones on global routes (setup -179.7
-ps), and it has not been routed in detail. After the freeze the slice's RTL changed for throughput
+with its port FIFOs on their side it routes globally without overflow, but on global routes its
+clock tree still reaches the gated hub registers 120 to 200 ps after the ungated ones, and setup at
+SS reads -179.7 to -365.5 ps from one routing session to another. It has not been routed in detail. After the freeze the slice's RTL changed for throughput
 and two review findings (the specification, section RTL freeze): a read into a read bucket full of
 other addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
 generations restart at 0 on a link reset.
@@ -52,13 +52,13 @@ against the earlier locked limits; the rows below are judged against the current
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 565.4 to 647.8 ps, 82.4 ps at the tree stage, and 619.6 to 740.3 ps at the top's registers (120.7 ps) on global routes | flat-timing-3, top-cts-7 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 565.4 to 647.8 ps, 82.4 ps at the tree stage, and 641.7 to 850.1 ps at the top's registers (208.4 ps) on the flow's global routes, 619.6 to 740.3 ps in a session of its own | flat-timing-3, top-cts-7 |
 | Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 9.25% at the top | slice-route-6, hold-buffers, top-cts-7 |
 | SLVT share | 32% of cells | slice 19.8%, top 18.3% | slice-route-6, metrics-3 |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-3 |
 | Top global-route overflow | none | 0 after thirty rounds (532 to 820 over the fourth port FIFO before it lay on its side) | top-cts-7, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -179.7 ps on global routes | top-route-3, top-cts-7 |
+| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -365.5 ps on the flow's global routes, -179.7 ps in a session of its own | top-route-3, top-cts-7 |
 | Top hold, extracted, SS / TT / FF | met | func +22.1 / +14.7 / +1.8 ps; shift -619.5 / -529.2 / -485.6 ps, output hold -463.9 ps (missed) | top-route-3 |
 | Top slew and capacitance | Liberty limits | 157 pins over 320 ps at SS, 2 over 46.08 fF (missed) | top-route-3 |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
@@ -86,7 +86,7 @@ Open, each with its figure in signoff/pending:
   and clock slew. Three redesigns of the top's tree (top-cts-4 to top-cts-7: gate copies per
   cluster, a lifted H-tree, bounded clusters, a buffered trunk) bring the tree stage to 565.4 to
   647.8 ps (82.4 ps) across the hierarchy, but on global routes the top's registers spread from
-  619.6 to 740.3 ps. The gated hub registers come last: their branch is balanced with delay buffers
+  619.6 to 740.3 ps in one session and 641.7 to 850.1 ps in the flow's stage. The gated hub registers come last: their branch is balanced with delay buffers
   on placement parasitics that time every clock wire on M5, while the tree over the hub's gate
   copies has leaf nets of up to 336 um that route on M2 to M4 (top-cts-7). The top has not been
   routed in detail since top-route-3.
