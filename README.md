@@ -64,7 +64,7 @@ against the earlier locked limits; the rows below are judged against the current
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
 | Top static IR drop | 2.4% | 8.50% VDD, 6.17% VSS (missed); committed grid, macros alone 1.91% / 1.42% | top-route-3, power-grid-1 |
 | Top LVS and routing | clean | passed; drc on 244 of 1,218 windows | top-route-3 |
-| Scan shift through every chain | all chains | 8 of 8 slice, 72 of 72 top | scan-shift-4 |
+| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-cts-7 tree database) | scan-shift-5 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
 | Flat timing across the hierarchy, SS | met | setup -347.9 ps, hold +22.1 ps, shift hold -617.2 ps (missed) | flat-timing-3 |
 
