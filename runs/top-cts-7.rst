@@ -101,13 +101,16 @@ ended far worse than that session:
      - -365.5 ps (1,903)
      - -116.4 / -134.2 ps
 
-All four routed without overflow after their rounds, bar the first (31). The stage's repair (98
-buffers on 60 nets for slew) and the incremental routes after it cost 74 ps of setup in the scratch
-session, and the flow stage lost another 110 ps and 100 ps of clock spread against it, which the
-differences between the sessions (the corners loaded, the thread count) have not been shown to
-explain. The clock's arrival on global routes is therefore not yet stable from one routing to the
-next, which is itself a cause to take up: the trunk, H-tree and gate-tree nets should be routed
-first and kept, or placed where their routes cannot detour. A second session that also gave clock nets without
+All four routed without overflow after their rounds, bar the first (31). A fifth session, the
+scratch script with the slow and fast corners loaded as in the flow, repeated the flow stage to the
+digit (641.7 to 850.1 ps, -365.5 ps, 1,903 endpoints), so the difference is the corners loaded, not
+the thread count or the stage's script. Its first global route already differed (616.3 to 754.1 ps,
+pins 408.5 to 464.4 ps, setup -243.4 ps, against 619.6 to 740.3 ps and -179.7 ps with the slow
+corner alone), and the repair with its incremental routes then cost 122 ps of setup and moved the
+slices' pins 20 to 40 ps later. The SDC has no generated clock, so this is a change of routes and
+repairs, not of latency arithmetic. The clock's arrival on global routes is therefore not stable
+from one routing to the next, which is itself a cause to take up: the trunk, H-tree and gate-tree
+nets should be routed first and kept, or placed where their routes cannot detour. A second session that also gave clock nets without
 register sinks the layers M5 to M7 alone routed clean too, but put the top's registers at 612.0 to
 781.5 ps and setup at -245.8 ps, so the clock layers stay as they are.
 
