@@ -278,7 +278,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - +28.3 SS, +16.5 TT, +4.7 FF
      - not read
      - 0 router markers
-     - 4,007 um2 cells; workload 6.4000 in twelve draws on a bench copy
+     - 4,007 um2 cells; workload 6.4000 in twelve draws with the bench of f194490
    * - views-1
      - 067ed45
      - hand-off views of top-route-3 and slice-route-4

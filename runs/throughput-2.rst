@@ -47,11 +47,23 @@ smaller gaps (F21, F22) were fixed in the interface specification; the rule depa
 statement of work's merging of overlapping writes (F23), which stays open for the owner of the
 requirement.
 
-On a copy of the bench with the two link-monitor checks of the old rule relaxed (not committed), the
-workload reached 6.4000 in all twelve draws of run seeds 1 to 3 (before: 6.3940, 6.3920 and 6.3700
-as the lowest draws), latency 12 cycles, random 5.5180 commands per cycle. The bench itself checks
-the old rule, so the committed bench fails on this RTL until it learns the new one; that update and
-its mutant runs were not finished when this record was written.
+The bench learned the new rule on the branch closure-tb2 (commit f194490, written from the
+specification apart from the RTL): the link monitor accepts a displacement of write way 0 under the
+specification's conditions, keeps the displaced write pending under its entry and generation and
+matches RAW dependencies by entry and generation, and the hazards run drives each case of the rule.
+Each new check was seen to fail on a mutant of a copy of the RTL. With it, ``signoff run
+signoff/amx_top.toml --only lock,design,bench -j 4`` on the RTL of 4e4c94c gave::
+
+   FIGURE commands_per_cycle 6.4000
+   FIGURE ack_latency_cycles 12
+   FIGURE random_commands_per_cycle 5.5180
+
+and 6.4000 in every draw of run seeds 2 and 3 too (before: 6.3940, 6.3920 and 6.3700 as the lowest
+draws, random 5.4633). Coverage and mutants with that bench: top 30 of 30 and 20 of 20, slice 30 of
+30 and 20 of 20, lines and branches 99.7% / 99.6% at the top and 100% in the slice. A mutant that
+leaves the set out of slc_idle survives, and the bench's record argues that it cannot change the
+idle status seen outside; that argument has not been checked by a model. Its section Displaced
+writes in runs/bench-workload.rst on that branch holds the checks and the mutants that they caught.
 
 The slice was built from the branch to its views in a work folder of its own (make views-slice,
 eight threads, the flow of 2889736):
@@ -88,4 +100,5 @@ The extracted-swap stage took the slice from -9.9 ps (6 endpoints) to -6.1 ps an
 cell left to swap on the worst paths, from the table SRAMs' read data to the generation clock-gate
 enables, whose gates are now clocked against a tree that spreads 73 ps where it spread 40. The change
 is therefore not on main: the slice on main (slice-route-6) passes its sign-off, and this one would
-not. What remains is the slice's tree spread and this path, then the bench's new checks and mutants.
+not. What remains before it can go there is the slice's tree spread and this path, then a whole
+sign-off run of the slice and the top against it.

@@ -109,8 +109,9 @@ Open, each with its figure in signoff/pending:
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
   second attempt that displaces the pending write into a two-entry set reaches 6.4000 in all twelve
-  draws on a bench copy, but its slice misses setup by 6.1 ps and the bench's checks of the new rule
-  are not finished, so it is not on main (runs/throughput-2.rst)
+  draws with a bench that checks the new rule (mutants 30/30 and 20/20 at both levels), but its
+  slice misses setup by 6.1 ps, so it is kept on the branches closure-rtl2 and closure-tb2 and not
+  on main (runs/throughput-2.rst)
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
