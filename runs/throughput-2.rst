@@ -59,8 +59,10 @@ signoff/amx_top.toml --only lock,design,bench -j 4`` on the RTL of 4e4c94c gave:
    FIGURE random_commands_per_cycle 5.5180
 
 and 6.4000 in every draw of run seeds 2 and 3 too (before: 6.3940, 6.3920 and 6.3700 as the lowest
-draws, random 5.4633). Coverage and mutants with that bench: top 30 of 30 and 20 of 20, slice 30 of
-30 and 20 of 20, lines and branches 99.7% / 99.6% at the top and 100% in the slice. A mutant that
+draws, random 5.4633). Coverage and mutants with that bench: top 30 of 30 and 20 of 20 (run before the
+bench's last check, a STATUS read while one link is held in reset, was added), slice 30 of 30 and
+20 of 20 (the first slice run left one control mutant, a retire match flag set during link reset,
+which that check then caught), lines and branches 99.7% / 99.6% at the top and 100% in the slice. A mutant that
 leaves the set out of slc_idle survives, and the bench's record argues that it cannot change the
 idle status seen outside; that argument has not been checked by a model. Its section Displaced
 writes in runs/bench-workload.rst on that branch holds the checks and the mutants that they caught.
