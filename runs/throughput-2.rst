@@ -104,3 +104,9 @@ enables, whose gates are now clocked against a tree that spreads 73 ps where it 
 is therefore not on main: the slice on main (slice-route-6) passes its sign-off, and this one would
 not. What remains before it can go there is the slice's tree spread and this path, then a whole
 sign-off run of the slice and the top against it.
+
+The branches closure-rtl2 and closure-tb2 were kept only in the build machine's clone of the
+repository and were lost when that machine was replaced, so the displaced-write RTL, its model
+size, review rows F12 to F23 and the bench that checks it are not in the repository. The figures
+above stay as the record of that attempt; a third attempt has to write the change again from this
+description.

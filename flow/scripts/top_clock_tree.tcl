@@ -57,7 +57,11 @@ proc branch {group source x y {master BUFx4_ASAP7_75t_SL}} {
   foreach iterm [dict get $::branch_sinks $group] {
     $iterm connect $net
   }
-  lappend ::local_nets fab_clk_$group
+  if {[string match *_gates $group]} {
+    gate_tree fab_clk_$group
+  } else {
+    lappend ::local_nets fab_clk_$group
+  }
 }
 
 # clock sources and the slices' clock pins
@@ -234,6 +238,7 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -repair_clock_nets -clk_nets [join [concat $local_nets [lsort -unique $gated_nets]] " "]
+rejoin_far_gates
 
 # Each SRAM clock pin joins the nearest net of its own branch that clocks
 # registers through tree buffers only, never behind a clock gate.
