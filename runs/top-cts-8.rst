@@ -128,6 +128,16 @@ remains for the next attempt is to balance on global routes inside the tree stag
 each branch and gate, add or remove delay, route incrementally), and to bound the depth and net
 length of the hub's ungated trees as the gate branches are bounded here.
 
+A trial on the flow's global routes (scratch session, two threads) balanced branch by branch on
+those routes: each branch whose earliest tenth of registers came later than the slices' mean
+register arrival (645.0 ps) lost root delay buffers (19 in all, none at the hub's own branch), and
+every register leaf earlier than that got a buffer ahead of its driver (6), routed incrementally.
+The top's registers went from 620.0 to 788.9 ps to 633.7 to 770.3 ps (10th to 90th percentile
+646.4 to 732.7 ps), TNS from -90.0 to -76.2 ns, setup stayed at -269.0 ps and hold at SS went
+from -46.3 to -52.8 ps. What is left is spread inside the hub's own tree (645 to 789 ps) and at
+the slices' pins (409.2 to 478.6 ps, slice 3 alone at 478.6), which delay at the branch roots
+cannot remove. It was not put into the flow.
+
 Not run on this database: flat timing, scan shift and the metrics. Detailed routing followed
 (top-route-4).
 
