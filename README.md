@@ -12,12 +12,12 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 The design is **not signed off** and release 1.0 has not been made. The slice, built from the
 changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run (`signoff run
-signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks). The top's last routed database
-(top-route-3) is of the frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its
-clock targets. The top has since been rebuilt against slice-route-6 to global route (top-cts-7):
-with its port FIFOs on their side it routes globally without overflow, but on global routes its
-clock tree still reaches the gated hub registers 120 to 200 ps after the ungated ones, and setup at
-SS reads -179.7 to -365.5 ps from one routing session to another. It has not been routed in detail. After the freeze the slice's RTL changed for throughput
+signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks, again at 2fb1ea7 on a rebuilt
+machine with the same figures). The top's last routed database with an ECO (top-route-3) is of the
+frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its clock targets. The top
+has since been rebuilt against the slice of slice-route-6 (top-cts-8): it routes globally without
+overflow, and its gate branches now hang on a bounded tree, but on global routes its registers
+still spread from 620.0 to 788.9 ps at SS and setup reads -269.0 ps. After the freeze the slice's RTL changed for throughput
 and two review findings (the specification, section RTL freeze): a read into a read bucket full of
 other addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
 generations restart at 0 on a link reset.
@@ -52,13 +52,13 @@ against the earlier locked limits; the rows below are judged against the current
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 565.4 to 647.8 ps, 82.4 ps at the tree stage, and 641.7 to 850.1 ps at the top's registers (208.4 ps) on the flow's global routes, 619.6 to 740.3 ps in a session of its own | flat-timing-3, top-cts-7 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 9.25% at the top | slice-route-6, hold-buffers, top-cts-7 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 561.0 to 643.4 ps, 82.4 ps at the tree stage, and 620.0 to 788.9 ps at the top's registers (168.9 ps) on the flow's global routes | flat-timing-3, top-cts-8 |
+| Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 9.11% at the top | slice-route-6, hold-buffers, top-cts-8 |
 | SLVT share | 32% of cells | slice 19.8%, top 18.3% | slice-route-6, metrics-3 |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-3 |
-| Top global-route overflow | none | 0 after thirty rounds (532 to 820 over the fourth port FIFO before it lay on its side) | top-cts-7, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -365.5 ps on the flow's global routes, -179.7 ps in a session of its own | top-route-3, top-cts-7 |
+| Top global-route overflow | none | 0 after thirty rounds (532 to 820 over the fourth port FIFO before it lay on its side) | top-cts-8, top-route-1, top-cts-5 |
+| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -269.0 ps (1,194) on the flow's global routes | top-route-3, top-cts-8 |
 | Top hold, extracted, SS / TT / FF | met | func +22.1 / +14.7 / +1.8 ps; shift -619.5 / -529.2 / -485.6 ps, output hold -463.9 ps (missed) | top-route-3 |
 | Top slew and capacitance | Liberty limits | 157 pins over 320 ps at SS, 2 over 46.08 fF (missed) | top-route-3 |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
@@ -83,26 +83,30 @@ shift, the four-state simulation, flat timing, the metrics, the views and the ho
 Open, each with its figure in signoff/pending:
 
 - fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup, port-register spread
-  and clock slew. Three redesigns of the top's tree (top-cts-4 to top-cts-7: gate copies per
-  cluster, a lifted H-tree, bounded clusters, a buffered trunk) bring the tree stage to 565.4 to
-  647.8 ps (82.4 ps) across the hierarchy, but on global routes the top's registers spread from
-  619.6 to 740.3 ps in one session and 641.7 to 850.1 ps in the flow's stage. The gated hub registers come last: their branch is balanced with delay buffers
-  on placement parasitics that time every clock wire on M5, while the tree over the hub's gate
-  copies has leaf nets of up to 336 um that route on M2 to M4 (top-cts-7). The top has not been
-  routed in detail since top-route-3.
+  and clock slew. Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate copies per
+  cluster, a lifted H-tree, bounded clusters, a buffered trunk, a bounded tree over the clock
+  gates) bring the tree stage to 561.0 to 643.4 ps (82.4 ps) across the hierarchy, but on the
+  flow's global routes the top's registers spread from 620.0 to 788.9 ps (top-cts-8, was 641.7 to
+  850.1 in top-cts-7). No single estimated clock wire fits the routed tree: the trunk and H-tree
+  route faster than M3 and the hub's own trees slower than the platform's clock wire, with three
+  times the estimated spread, and branch balancing on global routes leaves that spread (top-cts-8).
+  Balancing leaf by leaf on global routes inside the flow, and bounding the hub's ungated trees, is
+  what remains.
 - shift mode at the top: hold from cfg_clk to fab_clk registers (-619.5 ps), at the outputs (-463.9
   ps) and inside the slices from pc_clk to fab_clk (-262.0 ps), and scan_clk's port skew (607.8 ps
   against 500), all on top-route-3. scan_clk has a buffered spine and delayed test inputs at the
   pc_clk and cfg_clk muxes, which meet the fab_clk registers within about 20 ps on placement
-  parasitics (top-cts-5); not yet routed or signed off, and the ECO still repairs hold in the func
-  mode only.
+  parasitics (top-cts-5); not yet routed or signed off. The flow mode leaves part of shift hold
+  untimed (85 misses at the cfg_clk registers on the tree database of top-cts-8), so the top's ECO
+  now times and repairs func and shift at every corner (flow/scripts/top_modes.tcl); tried on that
+  database, not yet in a whole ECO.
 - the top's slew (157 pins) and capacitance (2 outputs) on top-route-3: the ECO's repair_design now
   runs with margins and again after its hold repair; not yet run on a routed top
 - the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: the committed grid, with the
   port FIFOs' own straps on their side, solves to 1.58% / 1.19% with the macros' currents alone
   (top-cts-7) and is not yet built through routing
-- the top's hold buffers, 16.33% against 8% (top-route-3); the tree stage alone adds 9.25%
-  (top-cts-7). Scan inputs hold 61.6% of their area, port FIFO inputs 7.6% and slice inputs 5.6%
+- the top's hold buffers, 16.33% against 8% (top-route-3); the tree stage alone adds 9.11%
+  (top-cts-8). Scan inputs hold 61.6% of their area, port FIFO inputs 7.6% and slice inputs 5.6%
   (hold-buffers); about 1,240 sit on link inputs into the slices, whose budgets count from the
   pc_clk port because the top has no pc_clk register, while the slices capture about 200 ps later
 - the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
@@ -110,8 +114,8 @@ Open, each with its figure in signoff/pending:
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
   second attempt that displaces the pending write into a two-entry set reaches 6.4000 in all twelve
   draws with a bench that checks the new rule (mutants 30/30 and 20/20 at both levels), but its
-  slice misses setup by 6.1 ps, so it is kept on the branches closure-rtl2 and closure-tb2 and not
-  on main (runs/throughput-2.rst)
+  slice missed setup by 6.1 ps, so it was kept on branches off main, which were lost with the build
+  machine and must be written again (runs/throughput-2.rst)
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
