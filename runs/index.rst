@@ -332,4 +332,4 @@ slice-route-3.png (with wires), top-grt-congestion.png (global-route overflow in
 (the routed top before its ECO, wires on M2 to M7), top-route-3.png (the top after its ECO, the same
 layers), slice-route-4.png (the slice on its new power grid), slice-route-5.png (the slice from the
 changed RTL), slice-route-6.png (the slice on its frozen outline), top-cts-7.png (the placed top with its
-port FIFOs on their side).
+port FIFOs on their side), top-cts-8.png (the top's tree database).

@@ -2,7 +2,7 @@ top-cts-8: a bounded tree over the clock gates, to global route
 ===============================================================
 
 Flow: ``python3 flow/run_stages.py amx_top global_route`` at 2fb1ea7, from synthesis of the RTL on
-main, against the slice rebuilt on this machine from the same commit (its figures repeat
+main, against the slice rebuilt on this machine from the same files (its figures repeat
 slice-route-6 to the digit, and its whole sign-off run passed again). Six threads to placement,
 eight for the tree stage (1,373 s) and global route (2,015 s).
 
@@ -137,6 +137,9 @@ The top's registers went from 620.0 to 788.9 ps to 633.7 to 770.3 ps (10th to 90
 from -46.3 to -52.8 ps. What is left is spread inside the hub's own tree (645 to 789 ps) and at
 the slices' pins (409.2 to 478.6 ps, slice 3 alone at 478.6), which delay at the branch roots
 cannot remove. It was not put into the flow.
+
+top-cts-8.png shows the tree database: the hub's logic in the north strip between the port FIFOs and the
+slices, where its trees and the gate tree lie.
 
 Not run on this database: flat timing, scan shift and the metrics. Detailed routing followed
 (top-route-4).

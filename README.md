@@ -12,7 +12,7 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 The design is **not signed off** and release 1.0 has not been made. The slice, built from the
 changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run (`signoff run
-signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks, again at 2fb1ea7 on a rebuilt
+signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks, again from the slice files of 83b221c on a rebuilt
 machine with the same figures). The top's last routed database with an ECO (top-route-3) is of the
 frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its clock targets. The top
 has since been rebuilt against the slice of slice-route-6 (top-cts-8): it routes globally without
