@@ -287,7 +287,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - not timed
      - not run
      - 0 after global route
-     - 4,864 violations after the eighth iteration
+     - 4,856 violations after the tenth iteration, all on M4 at the port FIFOs' pins
      - 
    * - throughput-2
      - 4e4c94c, 0943563 (not on main, lost with the build machine)

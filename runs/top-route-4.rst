@@ -35,6 +35,18 @@ hold-buffer report of one.
      - 17 in all
 
 Top-route-1 went from 52,291 after its first iteration to 6 after its fifteenth. Here the count
-stays near 4,870 from the fourth iteration on, which points at a place that the router cannot
-clear by rip-up alone. The first two iterations also ran slower than their eleven threads
+stays near 4,870 from the fourth iteration on (4,856 after the tenth). The router's report of the
+tenth iteration places every one of them at the port FIFOs' pins::
+
+   2760 Lef58EolKeepOut, 922 Metal Spacing, 920 Lef58SpacingEndOfLine, 251 Min Area, 3 Short
+   4851 on M4 and 5 on M5, all at y = 200.6 um; 540 to 752 on each FIFO's nets
+
+Upright, each FIFO's pins are M4 stubs on its west edge, 0.096 um apart, which M4 reaches along
+its own horizontal tracks. With the FIFO on its side (R90, from top-cts-7) the same stubs lie
+along its south edge 0.096 um apart, where they can be reached only through vias from M5 or by
+M4 running the wrong way, and the end-of-line and spacing rules of M4 do not allow that at this
+pitch. The orientation that cleared the congestion over the fourth FIFO therefore leaves its pins
+unroutable. top-cts-7 had judged it only at global route, which does not see pin access. The FIFOs
+need an orientation that keeps their pins on horizontal M4 (R0, MY or R180 with the channel kept
+free beside the pin edge), or a pin-access check at placement before the next route. The first two iterations also ran slower than their eleven threads
 suggest, beside a CI run and scratch timing sessions on the same machine.

@@ -100,6 +100,10 @@ Open, each with its figure in signoff/pending:
   untimed (85 misses at the cfg_clk registers on the tree database of top-cts-8), so the top's ECO
   now times and repairs func and shift at every corner (flow/scripts/top_modes.tcl); tried on that
   database, not yet in a whole ECO.
+- the top's detailed routing on the changed RTL (top-route-4) did not finish: it stayed near 4,870
+  violations, all on M4 at the port FIFOs' pins. With the FIFOs on their side (R90) their M4 pin
+  stubs lie 0.096 um apart along the south edge, where M4 cannot reach them legally, so the FIFO
+  orientation has to change again, keeping the channel that cleared the congestion.
 - the top's slew (157 pins) and capacitance (2 outputs) on top-route-3: the ECO's repair_design now
   runs with margins and again after its hold repair; not yet run on a routed top
 - the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: the committed grid, with the
