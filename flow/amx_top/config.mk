@@ -37,6 +37,10 @@ export SLICE_CHANNEL = 10.8
 export SOUTH_STRIP = 8.1
 export NORTH_STRIP = 59.4
 export MACRO_PIN_CLEARANCE = 5.4
+# Over an upright port FIFO the hub's nets lacked about 47 horizontal tracks
+# (521 overflows over 11 box columns in top-cts-6), and a channel of twelve rows
+# gives about 110 on M2 and M4.
+export FIFO_CHANNEL = 3.24
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

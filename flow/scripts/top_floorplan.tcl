@@ -59,60 +59,42 @@ for {set i 0} {$i < 8} {incr i} {
   $slice setPlacementStatus FIRM
 }
 
-# Each port FIFO lies on its side at the north edge above its slice, at the end
-# of the column away from the hub, with its pin edge facing south to the column
-# logic. Upright, a FIFO blocked M2 and M4 over 16.8 um of the strip's height, and
-# the fourth one took 329 of the 332 overflows of top-cts-6, where the hub's nets
-# cross the strip with M6 alone over it.
+# Each port FIFO stands upright at the north edge above its slice, at the end of
+# the column away from the hub, with its pins facing the column logic and the
+# hub. Its M4 pin stubs sit 0.096 um apart on that edge and are reached along M4
+# tracks. On its side (top-cts-7) the stubs faced south, where M4 cannot reach
+# them legally, and detailed routing kept 4,856 violations at them (top-route-4).
+# Upright, a FIFO blocks M2 and M4 over 16.8 um of the strip, and in top-cts-6
+# the fourth one took 329 of the 332 overflows, where the hub's nets cross with
+# M6 alone (6 tracks per box against 21 to 23 beside it). A routing channel
+# above each FIFO, kept free of cells, gives them M2 and M4 back.
 set clearance $::env(MACRO_PIN_CLEARANCE)
 set rams [insts_of fakeregfile_32x46]
 if {[llength $rams] != 8} {
   utl::error FLW 51 "expected eight fakeregfile_32x46 port FIFOs, found [llength $rams]"
 }
 set ram_master [[lindex $rams 0] getMaster]
-set ram_w [um [$ram_master getHeight]]
-set ram_h [um [$ram_master getWidth]]
-set row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
-set row_h_dbu [ord::microns_to_dbu $row_h]
-set ram_y [um [expr {$row_y + (([ord::microns_to_dbu [expr {$core_y1 - $ram_h - 1.0}]] - $row_y) / $row_h_dbu) * $row_h_dbu}]]
-
-# A FIFO on its side has its pins on the south edge, on M4, reached from M5. It
-# goes to the first site column from x that puts them on M5 tracks.
-proc sram_column {inst x y orientation} {
-  set block [ord::get_db_block]
-  lassign [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridPatternX 0] track_offset track_count track_pitch
-  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
-  set candidate [ord::microns_to_dbu $x]
-  for {set step 0} {$step < 64} {incr step} {
-    $inst setOrient $orientation
-    $inst setLocation $candidate [ord::microns_to_dbu $y]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL"} {
-        set pin_box [$iterm getBBox]
-        break
-      }
-    }
-    if {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $track_offset) % $track_pitch == 0} {
-      return [um $candidate]
-    }
-    incr candidate $site_w
-  }
-  utl::error FLW 53 "no site column from $x um puts the pins of [$inst getName] on M5 tracks"
-}
+set ram_w [um [$ram_master getWidth]]
+set ram_h [um [$ram_master getHeight]]
 set keep_outs {}
+set channels {}
+set ram_y [sram_row [expr {$core_y1 - $ram_h - $::env(FIFO_CHANNEL)}] $ram_master]
 foreach ram $rams {
   if {![regexp {column\D*(\d)} [$ram getName] -> port]} {
     utl::error FLW 52 "cannot tell the port of [$ram getName]"
   }
   if {$port < 4} {
     set x [expr {[slice_x $port] + 2 * $site_w}]
+    place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation MY -exact
+    set keep_out [list [expr {$x + $ram_w}] $ram_y [expr {$x + $ram_w + $clearance}] [expr {$ram_y + $ram_h}]]
   } else {
-    set x [expr {[slice_x $port] + $slice_w - $ram_w - 2 * $site_w}]
+    set x [site_column [expr {[slice_x $port] + $slice_w - $ram_w - 2 * $site_w}]]
+    place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation R0 -exact
+    set keep_out [list [expr {$x - $clearance}] $ram_y $x [expr {$ram_y + $ram_h}]]
   }
-  set x [sram_column $ram [site_column $x] $ram_y R90]
-  set keep_out [list $x [expr {$ram_y - $clearance}] [expr {$x + $ram_w}] $ram_y]
   $ram setPlacementStatus FIRM
   lappend keep_outs $keep_out
+  lappend channels [list $x [expr {$ram_y + $ram_h}] [expr {$x + $ram_w}] $core_y1]
 }
 check_macros
 repair_ties
@@ -125,6 +107,23 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # free strip for the SRAM input hold buffers
 foreach keep_out $keep_outs {
   create_blockage -soft -region $keep_out
+}
+
+# routing channels over the FIFOs
+# Taps already placed in a channel would fail the placement check, and no cell
+# there needs one, so they are removed.
+foreach route_channel $channels {
+  create_blockage -region $route_channel
+  lassign [lmap edge $route_channel {ord::microns_to_dbu $edge}] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+    }
+  }
 }
 
 # Pins are grouped by port. Client port i stands on the north edge above slice

@@ -34,14 +34,12 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells amx_slice -halo 
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # port FIFOs
-# A FIFO lies on its side, so its thin M4 supply bars run north to south. M6
-# straps of its own cross them every 1.08 um, stacked down to the bars and tied
-# to the M7 straps above. The halo reaches the core edge above them, where
-# clipped core straps left slivers.
-define_pdn_grid -name port_sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0.54 0.54 0.54 1.62}
-add_pdn_stripe -grid port_sram -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid port_sram -layers {M4 M6}
-add_pdn_connect -grid port_sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+# A FIFO's thin M4 supply bars met one M5 strap of each net, so the FIFOs get M5
+# straps of their own across the bars, tied to the M6 straps above.
+define_pdn_grid -name port_sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid port_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid port_sram -layers {M4 M5}
+add_pdn_connect -grid port_sram -layers {M5 M6}
 
 pdngen
 check_supply_pins
