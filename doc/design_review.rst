@@ -6,8 +6,8 @@ through it and recomputing its budgets. Rows 1 to 12 are the findings of that re
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
 yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
 Rows F1 to F11 work cases through the changes made after the RTL freeze (reads without an entry, the
-removed acknowledge bit and the generation reset). Rows C1 to C4 come from the routed top and the
-workload run. Where a case holds, the fix column gives the
+removed acknowledge bit and the generation reset). Rows C1 to C5 come from the routed top, its
+detailed routing and the workload run. Where a case holds, the fix column gives the
 reason. Each fix is in the specification unless its row says it is open.
 
 .. list-table::
@@ -314,6 +314,14 @@ reason. Each fix is in the specification unless its row says it is open.
      - A read into a full read bucket goes without an entry (rows F1 to F11). Writes into a full
        write bucket still replay, and they hold the goal at 6.3940 in the lowest of four draws.
      - bench: workload and hazards, model: pipe_one_way; run: bench-workload
+   * - C5
+     - On its side (R90), a port FIFO blocks only 6.1 um of the strip, but its M4 pin stubs then lie
+       0.096 um apart along its south edge, where M4 cannot reach them legally. Global route does not
+       see pin access, and detailed routing kept 4,856 violations at the FIFOs' pins.
+     - high
+     - The FIFOs stand upright with their pins on M4 tracks, a channel free of cells above each, and
+       M6 at its whole capacity in global route, since over a FIFO it carries only straight wires.
+     - runs: top-route-4 (the cause), top-route-5 (global route without overflow, detailed routing)
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

@@ -633,12 +633,17 @@ about 24% of the 24,330 um2 strip (estimate).
      - about 24%
      - estimate
 
-Each port column lies above its slice, and the hub at the middle of the strip. Each port FIFO lies
-on its side at the north edge, at the end of its column away from the hub (ports 0 to 3 at the west
-end, ports 4 to 7 at the east end), with its pin edge facing south to the column logic and a 5.4 um
-soft keep-out in front of it. Upright, the FIFO beside the hub blocked M2 and M4 over 16.8 um of the
-strip's height where the hub's nets cross it, and took 329 of the 332 global-route overflows of
-top-cts-6. On its side it blocks 6.1 um. Client port i has its pins on the north edge above slice i, and
+Each port column lies above its slice, and the hub at the middle of the strip. Each port FIFO stands
+upright at the north edge, at the end of its column away from the hub (ports 0 to 3 at the west end,
+mirrored, ports 4 to 7 at the east end), with its pin edge facing the column logic and a 5.4 um soft
+keep-out in front of it. Its M4 pin stubs lie 0.096 um apart on that edge, on M4 tracks, and must be
+reached along M4. On its side the stubs faced south, where M4 cannot reach them, and detailed routing
+kept 4,856 violations there (top-route-4). Upright, a FIFO blocks M2 and M4 over 16.8 um of the
+strip's height, and the one beside the hub took 329 of the 332 global-route overflows of top-cts-6,
+where the hub's nets cross with M6 alone. A channel of at least twelve rows (3.24 um) is therefore kept free
+of cells between each FIFO and the core's north edge, which gives the crossing nets about 110 M2 and
+M4 tracks against the 47 that were missing there. The first row below that puts the FIFO's pins on M4
+tracks leaves 5.34 um. Client port i has its pins on the north edge above slice i, and
 link i with the scan pins of slice i on the south edge below it. The register port, cfg_clk,
 scan_clk, the resets other than pc_rst_n and the top test pins are on the west edge within the
 height of the top strip. fab_clk enters on M4 at the northwest corner, where the spine tap is, and
@@ -650,9 +655,9 @@ Routing and power
 Slices route signals up to M5 and carry power on M5 and M6, with their supply pins on M6. The top
 routes signals up to M7, and its grid adds M7 straps every 2.7 um, M8 every 4.8 um and M9 every 50
 um. The M9 straps run under 16 um bump pads on a 50 um pitch for each rail, and the slices take
-their supply from M7 onto their M6 pins. Each table SRAM has M5 straps of its own every 1.08 um across its
-M4 supply bars, tied to the M6 straps above, and each port FIFO, whose bars run north to south on
-its side, M6 straps every 1.08 um stacked down to them and tied to M7. M7 and M8 are dense because
+their supply from M7 onto their M6 pins. Each table SRAM and each port FIFO has M5 straps of its own every
+1.08 um across its M4 supply bars, tied to the M6 straps above. Global route at the top keeps the whole capacity of M6,
+because over a port FIFO M6 is the only layer that crosses and carries straight wires alone. M7 and M8 are dense because
 the port FIFOs and table SRAMs each draw about 10 mA in sign-off's power analysis, and a sparser grid left 8.5% of drop at
 the top's FIFOs and 1.3% at the slice's SRAMs (runs: top-route-3, slice-route-3, power-grid-1).
 
@@ -668,7 +673,11 @@ within one clock domain, and a chain that must cross one gets a lockup latch. No
 first stage of a synchronizer. The chains of slice i are brought straight to test_si_slc[8i+7:8i]
 and test_so_slc[8i+7:8i], and no scan path runs between the top and a slice. Clock gates are ICG
 cells behind amx_clock_gate, with SE tied to test_se. Scan flops replace plain ones after floorplan
-and are stitched by location after global placement. In RTL the scan outputs are tied to 0.
+and are stitched by location after global placement. Once the top's clock tree is built, each top
+chain is stitched again so that flops on one clock leaf follow one another, with the same flops,
+ports, length and last flop. Between flops on different leaves the derates act on the unshared part
+of both clock paths, and hold repair had to buffer most such hops (top-cts-9). In RTL the scan
+outputs are tied to 0.
 
 In shift mode test_mode is 1 and all clock multiplexers pass scan_clk. The fab_clk and pc_clk flops
 of a slice then share one clock. The slice constraints therefore place scan_clk on both clock ports

@@ -2,10 +2,13 @@ set ::top_parasitics global_routing
 source [file join [file dirname [info script]] top_repair.tcl]
 
 # global routing at the top
-# With the port FIFOs on their side, ten rounds left 31 overflows in the hub
-# west of the fourth column and thirty rounds none (top-cts-7), so the top
-# stops at thirty rounds, where fifty took about 35 s each before. The slice's
-# stage is unchanged.
+# Ten rounds left 31 overflows in the hub west of the fourth column and thirty
+# rounds none (top-cts-7), so the top stops at thirty rounds, where fifty took
+# about 35 s each before. The slice's stage is unchanged.
+# Over an upright port FIFO only M6 crosses, and it carries nothing but straight
+# wires there, so M6 keeps its whole capacity. With the platform's quarter held
+# back, 6 tracks a box crossed the fourth FIFO against about 8 needed, and the
+# hub's nets crossing there kept 147 overflows after thirty rounds.
 if {[info commands grt_global_route] eq ""} {
   rename global_route grt_global_route
   proc global_route {args} {
@@ -15,6 +18,7 @@ if {[info commands grt_global_route] eq ""} {
     }
     if {"-start_incremental" ni $args} {
       lappend args -allow_congestion
+      set_global_routing_layer_adjustment M6 0.0
     }
     utl::info FLW 97 "global_route $args"
     grt_global_route {*}$args
