@@ -111,8 +111,9 @@ reason. Each fix is in the specification unless its row says it is open.
        and global routing left 18,013 overflows around it, so the strip is 59.4 um tall.
      - run: top-place-2, run: top-place-3. After the tree, 532 overflows remain in one strip, where
        the fourth port FIFO obstructs M1 to M4 under 1,506 crossing nets; the routed top has no
-       router marker after its ECO, and the strip's floorplan fix is open (run: top-route-2, run:
-       top-route-3).
+       router marker after its ECO (run: top-route-2, run: top-route-3). With the FIFOs upright
+       under a routing channel and M6 at its whole capacity, global route has no overflow (row C5,
+       run: top-route-5).
    * - 12
      - The farthest fab_clk sinks, in slice 7, see 337 ps of top tree and 294 ps of slice tree at SS
        with LVT buffers, 632 ps against the limit of 600 ps.
@@ -287,10 +288,12 @@ reason. Each fix is in the specification unless its row says it is open.
        and H-tree nets detour through the rows above the slices, so the gated registers are clocked
        about 206 ps after the ungated ones they feed.
      - high
-     - Clock gates are copied per 40 um cluster of their registers, the H-tree runs 42 um higher and
-       the sink clusters are bounded. The global route stage reports fab_clk on global routes beside
+     - Clock gates are copied per 40 um cluster of their registers, hang on a tree of bounded leaves,
+       the H-tree runs 50 um higher and the sink clusters are bounded. The global route stage reports fab_clk on global routes beside
        the tree stage's estimate. Open: fab_clk across the hierarchy still misses 600 ps and 100 ps.
-     - runs: top-route-3 (the cause), top-cts-4 (placement and global-route estimates), top-cts-5
+     - runs: top-route-3 (the cause), top-cts-4 (placement and global-route estimates), top-cts-5,
+       top-cts-8 (the gate branches on a bounded tree), top-route-5 (603.0 to 724.5 ps at the top's
+       registers on global routes)
    * - C2
      - In shift every register runs on scan_clk, but the cfg_clk and pc_clk registers are clocked
        400 to 600 ps before the fab_clk ones, so the register bridge, the outputs referenced to the

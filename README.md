@@ -15,9 +15,11 @@ changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run
 signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks, again from the slice files of 83b221c on a rebuilt
 machine with the same figures). The top's last routed database with an ECO (top-route-3) is of the
 frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its clock targets. The top
-has since been rebuilt against the slice of slice-route-6 (top-cts-8): it routes globally without
-overflow, and its gate branches now hang on a bounded tree, but on global routes its registers
-still spread from 620.0 to 788.9 ps at SS and setup reads -269.0 ps. After the freeze the slice's RTL changed for throughput
+has since been rebuilt against the slice of slice-route-6 with its port FIFOs upright again and M6
+at its whole capacity in global route (top-route-5): it routes globally without overflow, its
+registers get fab_clk at 603.0 to 724.5 ps at SS on global routes and setup reads -144.2 ps there.
+Its detailed routing reached 461 violations after three iterations (5,590 with the FIFOs on their
+side) but had not finished when this commit was made, so it has no ECO or sign-off yet. After the freeze the slice's RTL changed for throughput
 and two review findings (the specification, section RTL freeze): a read into a read bucket full of
 other addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
 generations restart at 0 on a link reset.
@@ -29,8 +31,8 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
 runs/index.rst. The top's routed figures come from top-route-3 (routing at 374a804, ECO, final stage
-and GDS at 65f8cec, sign-off at 2c16c36, frozen RTL), its global-route figures from top-cts-7
-(5b5241c), and the slice's from slice-route-6 (2889736, changed RTL), unless the row says
+and GDS at 65f8cec, sign-off at 2c16c36, frozen RTL), its global-route figures from top-route-5
+(floorplan at 30fa76c, global route at 7c85b51) and top-cts-9 (7c85b51), and the slice's from slice-route-6 (2889736, changed RTL), unless the row says
 otherwise. Sign-off of the slice: `signoff run signoff/amx_slice.toml -j 6 --record` on
 slice-route-6, SIGNOFF PASS. Sign-off of the top: `signoff run signoff/amx_top.toml -j 10 --record`
 on top-route-3, SIGNOFF FAIL (ir, slack, clocks, electrical, levels and goals open), judged then
@@ -52,13 +54,13 @@ against the earlier locked limits; the rows below are judged against the current
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 561.0 to 643.4 ps, 82.4 ps at the tree stage, and 620.0 to 788.9 ps at the top's registers (168.9 ps) on the flow's global routes | flat-timing-3, top-cts-8 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 9.11% at the top | slice-route-6, hold-buffers, top-cts-8 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 561.8 to 652.7 ps, 90.8 ps at the tree stage, and 603.0 to 724.5 ps at the top's registers (121.5 ps) with the slices' pins at 391.8 to 407.5 ps on the flow's global routes | flat-timing-3, top-route-5 |
+| Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (9.73% without) | slice-route-6, hold-buffers, top-cts-9, top-route-5 |
 | SLVT share | 32% of cells | slice 19.8%, top 18.3% | slice-route-6, metrics-3 |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-3 |
-| Top global-route overflow | none | 0 after thirty rounds (532 to 820 over the fourth port FIFO before it lay on its side) | top-cts-8, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -269.0 ps (1,194) on the flow's global routes | top-route-3, top-cts-8 |
+| Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-5, top-route-1, top-cts-5 |
+| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -144.2 ps (421) on the flow's global routes | top-route-3, top-route-5 |
 | Top hold, extracted, SS / TT / FF | met | func +22.1 / +14.7 / +1.8 ps; shift -619.5 / -529.2 / -485.6 ps, output hold -463.9 ps (missed) | top-route-3 |
 | Top slew and capacitance | Liberty limits | 157 pins over 320 ps at SS, 2 over 46.08 fF (missed) | top-route-3 |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
@@ -75,7 +77,7 @@ the no-entry read rule and a one-way variant), the RTL of both levels with all 4
 testbench with its reference model, coverage and mutants at both levels, the constraints of both
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
 databases. The slice passes its whole sign-off on the changed RTL and its frozen outline
-(slice-route-6). The top routes globally without overflow (top-cts-7). The hand-off targets write
+(slice-route-6). The top routes globally without overflow (top-route-5). The hand-off targets write
 every view an integrator needs (`make views`, record views-1) and the hold-buffer report per level
 (`make hold-report`, record hold-buffers). The project's own checks run with reject cases: scan
 shift, the four-state simulation, flat timing, the metrics, the views and the hold-buffer report.
@@ -91,7 +93,9 @@ Open, each with its figure in signoff/pending:
   route faster than M3 and the hub's own trees slower than the platform's clock wire, with three
   times the estimated spread, and branch balancing on global routes leaves that spread (top-cts-8).
   Balancing leaf by leaf on global routes inside the flow, and bounding the hub's ungated trees, is
-  what remains.
+  what remains. With the FIFOs upright and M6 at its whole capacity the hub's nets detour less, and
+  on global routes the top's registers span 603.0 to 724.5 ps and the slices' pins 391.8 to 407.5 ps
+  (top-route-5); setup there is -144.2 ps, still from an ungated hub window register into slice 7.
 - shift mode at the top: hold from cfg_clk to fab_clk registers (-619.5 ps), at the outputs (-463.9
   ps) and inside the slices from pc_clk to fab_clk (-262.0 ps), and scan_clk's port skew (607.8 ps
   against 500), all on top-route-3. scan_clk has a buffered spine and delayed test inputs at the
@@ -100,17 +104,22 @@ Open, each with its figure in signoff/pending:
   untimed (85 misses at the cfg_clk registers on the tree database of top-cts-8), so the top's ECO
   now times and repairs func and shift at every corner (flow/scripts/top_modes.tcl); tried on that
   database, not yet in a whole ECO.
-- the top's detailed routing on the changed RTL (top-route-4) did not finish: it stayed near 4,870
-  violations, all on M4 at the port FIFOs' pins. With the FIFOs on their side (R90) their M4 pin
-  stubs lie 0.096 um apart along the south edge, where M4 cannot reach them legally, so the FIFO
-  orientation has to change again, keeping the channel that cleared the congestion.
+- the top's detailed routing on the changed RTL. In top-route-4 it stayed near 4,870 violations at
+  the port FIFOs' pins, which on their side lie 0.096 um apart along an edge M4 cannot reach. The
+  FIFOs stand upright again with a cell-free channel above each, and global route keeps M6 at its
+  whole capacity, since over a FIFO only M6 crosses (top-route-5: no overflow). Detailed routing then went from 41,530 violations to 461 after its
+  third iteration (top-route-4: 5,590), 62 of them on M4, but had not finished when this commit was
+  made, so the ECO with both modes, the final stage and the top's sign-off are still to come.
 - the top's slew (157 pins) and capacitance (2 outputs) on top-route-3: the ECO's repair_design now
   runs with margins and again after its hold repair; not yet run on a routed top
-- the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: the committed grid, with the
-  port FIFOs' own straps on their side, solves to 1.58% / 1.19% with the macros' currents alone
-  (top-cts-7) and is not yet built through routing
-- the top's hold buffers, 16.33% against 8% (top-route-3); the tree stage alone adds 9.11%
-  (top-cts-8). Scan inputs hold 61.6% of their area, port FIFO inputs 7.6% and slice inputs 5.6%
+- the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: with the FIFOs upright the
+  committed grid has their M5 straps of power-grid-1 again, which solved to 1.91% / 1.42% with the
+  macros' currents alone (2.28% / 1.65% in top-cts-7's comparison), not yet built through routing
+- the top's hold buffers, 16.33% against 8% (top-route-3). The tree stage alone added 9.73% on
+  top-route-5's placement, 5.56% with the chains stitched again in clock-leaf order (top-cts-9),
+  which costs setup at the tree stage (-129.4 against -63.6 ps) because a long new hop can load a
+  flop's QN; a bound on hop length is the next step. The stage's own count had missed the buffers
+  inside the port columns (top-cts-8 had 10.14%, not 9.11%). Scan inputs hold 61.6% of their area, port FIFO inputs 7.6% and slice inputs 5.6%
   (hold-buffers); about 1,240 sit on link inputs into the slices, whose budgets count from the
   pc_clk port because the top has no pc_clk register, while the slices capture about 200 ps later
 - the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
