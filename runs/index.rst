@@ -297,7 +297,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - not read
      - +2.4 SS, -32.1 FF on global routes, before the ECO
      - 147 after thirty rounds with the platform's M6 reserve, 0 with M6 at its whole capacity
-     - 461 violations after the third iteration, not finished
+     - 0 violations at the eighth iteration; SS setup -211.8 ps on extraction before the ECO
      - tree-stage hold buffers 9.73%; fab_clk 603.0 to 724.5 ps at the top's registers on global routes
    * - top-cts-9
      - 7c85b51

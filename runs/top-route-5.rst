@@ -63,9 +63,9 @@ The worst setup path has the same shape as in top-cts-8: an ungated hub window r
 capture clock reaches at 365.8 ps with the early derate. Less detour in the hub shortened its trees
 as well: slice 3's pin is no longer late, and the spread at the top's registers fell by 47 ps.
 
-Detailed routing of these global routes (twelve threads, started at 07:45 UTC) had not finished
-when the session had to land. Violations by iteration, against top-route-4 with the FIFOs on their
-side:
+Detailed routing of these global routes (twelve threads, 7,434 s for the stage) reached zero
+violations at its eighth iteration. Violations by iteration, against top-route-4 with the FIFOs on
+their side:
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,10 @@ side:
      - 5,590
      - 461
      - 13
+   * - 4 to 7
+     - 4,978 to 4,864
+     - 46, 2, 2, 0
+     - 7 in all
 
 After the third iteration M4 carries 62 violations (top-route-4: over 4,800, all at the FIFOs'
 pins), so the pins are reached again::
@@ -101,9 +105,17 @@ pins), so the pins are reached again::
    Short                0     58      1     13      0     17      0      0
    eolKeepOut           0    144      0     22      0     24      0      3
 
-The router writes its per-location report only every tenth iteration, so where the 461 lie was not
-read. The routing stage has to run to its end again in the next session (the routed database is
-written only at the end), followed by the ECO with both modes, the final stage and sign-off.
+The stage's own timing on its extraction, before any ECO (5_2_route_slack.rpt)::
+
+   slow    setup wns   -211.8 ps  tns   -41896.4 ps  failing endpoints 771
+   slow    hold  wns      0.0 ps  tns        0.0 ps  failing endpoints 0
+   fast    hold  wns    -31.5 ps  tns     -166.1 ps  failing endpoints 40
+   hold buffers   16741, 1220.4 um2, 10.03% of standard-cell area (limit 8%)
+
+The routed database (5_2_route.odb) was written at 09:34 UTC, too late in the session for the ECO
+with both modes, the final stage and sign-off, which come next. It carries the tree stage of
+30fa76c, so the re-stitched chains of top-cts-9 are not in it, and from 7c85b51 on the flow rebuilds
+it from the tree stage.
 
 top-route-5.png shows the tree database: the FIFOs upright at the north edge, each with its
 channel (cross-hatched) above and its soft keep-out beside the pin edge. Not run on this database:

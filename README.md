@@ -18,8 +18,9 @@ frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its cl
 has since been rebuilt against the slice of slice-route-6 with its port FIFOs upright again and M6
 at its whole capacity in global route (top-route-5): it routes globally without overflow, its
 registers get fab_clk at 603.0 to 724.5 ps at SS on global routes and setup reads -144.2 ps there.
-Its detailed routing reached 461 violations after three iterations (5,590 with the FIFOs on their
-side) but had not finished when this commit was made, so it has no ECO or sign-off yet. After the freeze the slice's RTL changed for throughput
+Its detailed routing reached zero violations at the eighth iteration (top-route-4 stayed near 4,870
+with the FIFOs on their side); on its own extraction setup reads -211.8 ps at SS, and there has been
+no ECO or sign-off of it yet. After the freeze the slice's RTL changed for throughput
 and two review findings (the specification, section RTL freeze): a read into a read bucket full of
 other addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
 generations restart at 0 on a link reset.
@@ -107,9 +108,9 @@ Open, each with its figure in signoff/pending:
 - the top's detailed routing on the changed RTL. In top-route-4 it stayed near 4,870 violations at
   the port FIFOs' pins, which on their side lie 0.096 um apart along an edge M4 cannot reach. The
   FIFOs stand upright again with a cell-free channel above each, and global route keeps M6 at its
-  whole capacity, since over a FIFO only M6 crosses (top-route-5: no overflow). Detailed routing then went from 41,530 violations to 461 after its
-  third iteration (top-route-4: 5,590), 62 of them on M4, but had not finished when this commit was
-  made, so the ECO with both modes, the final stage and the top's sign-off are still to come.
+  whole capacity, since over a FIFO only M6 crosses (top-route-5: no overflow). Detailed routing then reached zero violations at its eighth
+  iteration (top-route-4: 5,590 after the third, here 461). The ECO with both modes, the final stage
+  and the top's sign-off on it are still to come.
 - the top's slew (157 pins) and capacitance (2 outputs) on top-route-3: the ECO's repair_design now
   runs with margins and again after its hold repair; not yet run on a routed top
 - the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: with the FIFOs upright the
