@@ -291,7 +291,7 @@ at SS and FF, and at TT too once routed. The DRC column counts the router's own 
      - 
    * - top-route-5
      - 30fa76c (floorplan to tree), 7c85b51 (global route)
-     - top with the port FIFOs upright under a routing channel, to detailed routing, not finished
+     - top with the port FIFOs upright under a routing channel, to detailed routing
      - -144.2 (SS, global routes)
      - -16.943
      - not read
