@@ -673,11 +673,14 @@ within one clock domain, and a chain that must cross one gets a lockup latch. No
 first stage of a synchronizer. The chains of slice i are brought straight to test_si_slc[8i+7:8i]
 and test_so_slc[8i+7:8i], and no scan path runs between the top and a slice. Clock gates are ICG
 cells behind amx_clock_gate, with SE tied to test_se. Scan flops replace plain ones after floorplan
-and are stitched by location after global placement. Once the top's clock tree is built, each top
-chain is stitched again so that flops on one clock leaf follow one another, with the same flops,
-ports, length and last flop. Between flops on different leaves the derates act on the unshared part
-of both clock paths, and hold repair had to buffer most such hops (top-cts-9). In RTL the scan
-outputs are tied to 0.
+and are stitched by location after global placement. In RTL the scan outputs are tied to 0.
+
+Between flops on different clock leaves the derates act on the unshared part of both clock paths,
+and hold repair had to buffer most such hops (top-cts-9). Stitching each top chain again once the
+tree is built, so that flops on one leaf follow one another (same flops, ports, length and last
+flop), halved the tree stage's hold buffers there, but a long new hop loaded a flop's QN and cost
+setup. The flow's tree stage does not re-stitch until hop length is bounded; the procedure is kept
+in flow/scripts/scan_reorder.tcl for that trial.
 
 In shift mode test_mode is 1 and all clock multiplexers pass scan_clk. The fab_clk and pc_clk flops
 of a slice then share one clock. The slice constraints therefore place scan_clk on both clock ports

@@ -114,8 +114,9 @@ The stage's own timing on its extraction, before any ECO (5_2_route_slack.rpt)::
 
 The routed database (5_2_route.odb) was written at 09:34 UTC, too late in the session for the ECO
 with both modes, the final stage and sign-off, which come next. It carries the tree stage of
-30fa76c, so the re-stitched chains of top-cts-9 are not in it, and from 7c85b51 on the flow rebuilds
-it from the tree stage.
+30fa76c, so the re-stitched chains of top-cts-9 are not in it. The tree stage of 7c85b51 to
+c22488e re-stitched them; the next commit takes the tree stage of 30fa76c back, so this database is
+the flow's again and the ECO starts from it.
 
 top-route-5.png shows the tree database: the FIFOs upright at the north edge, each with its
 channel (cross-hatched) above and its soft keep-out beside the pin edge. Not run on this database:
