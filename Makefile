@@ -35,10 +35,14 @@ early-top: place-slice
 # and the four-state simulation of both synthesized netlists
 ci: mutants flow-ci early-slice early-top fourstate fourstate-reject
 
-# both levels built from the committed files, then judged
-signoff: route-top
-	$(SIGNOFF) run signoff/amx_slice.toml
-	$(SIGNOFF) run signoff/amx_top.toml
+# both levels built from the committed files, then judged; with make -j2 the two
+# runs go side by side, each into its own folder
+# e.g. make -j2 signoff SIGNOFF_FLAGS="--release --record -j 6" for a release
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-amx_slice signoff-amx_top
+signoff: signoff-amx_slice signoff-amx_top
+signoff-amx_slice signoff-amx_top: route-top
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS)
 
 # feed points of the top's supply, under the bump pads on its M9 straps
 signoff/amx_top.bumps.toml: flow/bump_sources.py
