@@ -34,7 +34,7 @@ proc view_budget {clock inputs input_delay outputs output_delay} {
 }
 
 set hub_inputs [get_ports {slc_in_valid slc_in_cmd[*] csr_sel[*]}]
-set hub_outputs [get_ports {slc_ack_valid slc_ack_route[*] slc_ack_status[*] slc_credit slc_idle slc_link_up csr_rdata[*]}]
+set hub_outputs [get_ports {slc_ack_valid slc_ack_route[*] slc_ack_link_down slc_credit slc_idle slc_link_up csr_rdata[*]}]
 set link_inputs [get_ports {sch_credit sch_rtr_valid sch_rtr_data[*]}]
 set link_outputs [get_ports {sch_cmd_valid sch_cmd_data[*] sch_rtr_ready sch_link_up}]
 
