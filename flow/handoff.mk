@@ -5,6 +5,8 @@ HANDOFF_SLICE ?= $(SLICE_RESULTS)
 HANDOFF_TOP ?= build/flow/$(TOP_RUN)/results/asap7/amx_top/base
 VIEWS ?= build/views
 VIEW_CORES ?= 4
+# the run name that the manifest's title carries
+VIEWS_RUN ?= views
 HANDOFF_LABEL_SLICE ?= $(notdir $(patsubst %/results/asap7/amx_slice/base,%,$(HANDOFF_SLICE)))
 HANDOFF_LABEL_TOP ?= $(TOP_RUN)
 
@@ -31,7 +33,8 @@ VIEW_FILES = $(call level_files,amx_slice) $(call level_files,amx_top) $(VIEWS)/
 
 views: $(VIEW_FILES)
 	$(PYTHON_EXE) flow/views_manifest.py --views $(VIEWS) --label amx_slice=$(HANDOFF_LABEL_SLICE) \
-	  --label amx_top=$(HANDOFF_LABEL_TOP) --command "$(strip make views $(filter TOP_RUN=% HANDOFF_%,$(MAKEOVERRIDES)))" \
+	  --label amx_top=$(HANDOFF_LABEL_TOP) --run $(VIEWS_RUN) \
+	  --command "$(strip make views $(filter TOP_RUN=% HANDOFF_% VIEWS_RUN=%,$(MAKEOVERRIDES)))" \
 	  --out $(VIEWS)/manifest.rst
 	@echo "views: $(VIEWS)/manifest.rst"
 
