@@ -6,7 +6,7 @@ through it and recomputing its budgets. Rows 1 to 12 are the findings of that re
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
 yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
 Rows F1 to F11 work cases through the changes made after the RTL freeze (reads without an entry, the
-removed acknowledge bit and the generation reset). Rows C1 to C5 come from the routed top, its
+removed acknowledge bit and the generation reset). Rows C1 to C6 come from the routed top, its
 detailed routing and the workload run. Where a case holds, the fix column gives the
 reason. Each fix is in the specification unless its row says it is open.
 
@@ -325,6 +325,16 @@ reason. Each fix is in the specification unless its row says it is open.
      - The FIFOs stand upright with their pins on M4 tracks, a channel free of cells above each, and
        M6 at its whole capacity in global route, since over a FIFO it carries only straight wires.
      - runs: top-route-4 (the cause), top-route-5 (global route without overflow, detailed routing)
+   * - C6
+     - The top's ECO takes the wires off every net on a cell whose master changed. Its threshold swaps
+       (2,284 cells, same pin shapes) therefore send their nets back to the router between fixed
+       wires, and the ECO's detailed routing fell only from 48,778 to 3,604 violations in six
+       iterations.
+     - open
+     - Keep the wires of cells that change threshold only, and reroute the nets of new, moved or
+       resized cells. Not yet tried; that swapped nets dominate the rerouted set is inferred from the
+       script, not read from the database.
+     - run: top-route-5 (the stopped ECO)
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

@@ -80,13 +80,13 @@ chip's own drop to the bump pads is outside it.
      - Run
    * - amx_top
      - 2.4%
-     - 8.50% / 6.17% (missed). The committed grid solves to 1.91% / 1.42% with the macros' currents
-       alone.
-     - top-route-3, power-grid-1
+     - 4.07% / 7.67% (missed), in the hub; 8.50% / 6.17% at the port FIFOs on top-route-3. The
+       committed grid solves to 1.91% / 1.42% with the macros' currents alone.
+     - top-route-5 (before its ECO), top-route-3, power-grid-1
    * - amx_slice
      - 0.6%
-     - 0.45% / 0.43%
-     - slice-route-4
+     - 0.558% / 0.535%
+     - slice-route-6
 
 For the drop analysis the statement of work gives 1.5 mW for each fakeregfile_64x64 (32 in the
 block) and 1.0 mW for each fakeregfile_32x46 (8 in the block). Sign-off's power analysis on the
@@ -135,10 +135,10 @@ shorten a clock pulse.
      - scan shift only
 
 The insertion below runs from the block's clock pin to every sink, the slices' registers and the
-SRAM clock pins included, at each corner without a driver at the pin (runs: top-route-3 and
-slice-route-4, views-1). The min and max clock_tree_path of the top's Liberty views stop at the
-slices' clock pins instead, which puts fab_clk's minimum at 428.9 ps at SS and pc_clk at 25 to 49
-ps, so clock planning must use the figures below.
+SRAM clock pins included, at each corner without a driver at the pin (runs: top-route-5 before
+its ECO and slice-route-6, views-2). The min and max clock_tree_path of the top's Liberty views stop
+at the slices' clock pins instead, which puts fab_clk's minimum at 357.6 ps at SS and pc_clk at 24
+to 46 ps, so clock planning must use the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -152,32 +152,31 @@ ps, so clock planning must use the figures below.
      - Mean at the top's registers, SS / TT / FF
    * - fab_clk
      - func
-     - 604.2 to 915.4
-     - 494.5 to 747.6
-     - 431.0 to 653.4
-     - 705.4 / 565.9 / 490.1
+     - 536.4 to 703.6
+     - 437.3 to 564.5
+     - 384.3 to 488.1
+     - 629.3 / 495.2 / 422.0
    * - pc_clk[i]
      - func
-     - 161.8 to 188.4
-     - 123.8 to 144.0
-     - 102.6 to 119.7
+     - 157.2 to 183.3
+     - 120.5 to 140.2
+     - 99.9 to 116.4
      - none at the top
    * - cfg_clk
      - func
-     - 78.3 to 85.7
-     - 58.3 to 63.7
-     - 46.8 to 51.2
-     - 82.0 / 60.9 / 48.8
+     - 82.4 to 90.1
+     - 61.7 to 67.3
+     - 49.7 to 54.3
+     - 86.1 / 64.3 / 51.9
    * - scan_clk
      - shift
-     - 109.6 to 936.7
-     - 81.2 to 764.1
-     - 64.6 to 666.9
-     - 685.2 / 550.0 / 476.1
+     - 515.2 to 819.6
+     - 415.8 to 618.1
+     - 356.6 to 510.6
+     - 664.8 / 521.4 / 442.8
 
-The latest fab_clk sinks are the port FIFOs' clock pins (915.4 ps at SS in column 3), and at SS the
-earliest are inside slice 4. Against the statement of work's 600 ps of insertion and 100 ps of skew
-across the hierarchy, the block misses both. Sign-off also reads a 151.2 ps spread of fab_clk over
+Against the statement of work's 600 ps of insertion and 100 ps of skew across the hierarchy, the
+block misses both: 703.6 ps and 167.2 ps at SS (views-2; 915.4 ps and 311.2 ps on top-route-3). Sign-off also reads a 151.2 ps spread of fab_clk over
 the port registers at SS (top-route-3), and the listed open items of the README give the cause.
 
 The port budgets below count from the mean clock arrival at the top's own registers, given in the

@@ -112,11 +112,70 @@ The stage's own timing on its extraction, before any ECO (5_2_route_slack.rpt)::
    fast    hold  wns    -31.5 ps  tns     -166.1 ps  failing endpoints 40
    hold buffers   16741, 1220.4 um2, 10.03% of standard-cell area (limit 8%)
 
-The routed database (5_2_route.odb) was written at 09:34 UTC, too late in the session for the ECO
-with both modes, the final stage and sign-off, which come next. It carries the tree stage of
-30fa76c, so the re-stitched chains of top-cts-9 are not in it. The tree stage of 7c85b51 to
-c22488e re-stitched them; the next commit takes the tree stage of 30fa76c back, so this database is
-the flow's again and the ECO starts from it.
+The routed database carries the tree stage of 30fa76c, so the re-stitched chains of top-cts-9 are
+not in it. The tree stage of 7c85b51 to c22488e re-stitched them; 1874790 takes the tree stage of
+30fa76c back, so this database is the flow's again (every stage's input digest matched the kept
+stamps) and the ECO started from it.
+
+ECO with both modes (stopped)
+-----------------------------
+
+``python3 flow/run_stages.py amx_top eco`` at 1874790, ten threads, the first whole run of the
+top's ECO with the func and shift scenes at both corners (flow/scripts/top_modes.tcl). Its timing
+on the routed database's own extraction, before any edit (5_3_eco_before.rpt)::
+
+   slow    setup wns   -211.8 ps  tns   -41896.4 ps  failing endpoints 771
+   slow    hold  wns      0.0 ps  tns        0.0 ps  failing endpoints 0
+   slow_shift setup wns    116.5 ps  tns        0.0 ps  failing endpoints 0
+   slow_shift hold  wns   -152.2 ps  tns   -10253.7 ps  failing endpoints 85
+   fast    setup wns    252.8 ps  tns        0.0 ps  failing endpoints 0
+   fast    hold  wns    -34.5 ps  tns     -308.1 ps  failing endpoints 66
+   fast_shift setup wns    252.8 ps  tns        0.0 ps  failing endpoints 0
+   fast_shift hold  wns   -47.9 ps  tns    -2631.8 ps  failing endpoints 109
+
+So shift mode misses hold at 85 endpoints at SS and 109 at FF on the routed top, which the flow
+mode alone did not show. The edits, from the stage's log:
+
+- repair_design with margins before setup repair: 299 slew and 4 capacitance violations, 33 cells
+  resized, 320 buffers on 287 nets
+- threshold swap to 10 ps: 190 cells with 250 ps of slack back to LVT, then eight rounds that
+  swapped 2,284 cells to SLVT (1,423 / 361 / 213 / 153 / 90 / 23 / 14 / 7); endpoints under 10 ps
+  870 to 377, worst -218.0 to -171.3 ps. The hub window paths into slice 7 are clock-limited
+  (class 1), so swapping stops helping after the third round.
+- hold repair in both modes at both corners to 10 ps: 1,708 buffers in four rounds (1,686 / 19 /
+  3 / 0), one endpoint left because setup limits it
+- repair_design after hold repair: 57 slew and 3 capacitance violations
+- pin access: no standard-cell pin of a signal net without a preferred access point
+
+Detailed routing of the edited nets (``-droute_end_iter 20``) did not converge::
+
+   iteration     0       1       2      3      4      5
+   violations    48,778  16,478  14,870 4,671  3,860  3,604
+   minutes       29      33      33     29     23     20
+
+   [INFO DRT-0199]   Number of violations = 3604.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0     86      0     48      0     10      0      1
+   EOL                187      0     74      0     79      0      8      0      3      0
+   Metal Spacing      131      0    113      0     68      0     13      0      3      0
+   Short              919     28    129      2    248      2     11      2     29      0
+   eolKeepOut         699      0    261      0    383      0     40      0     27      0
+
+The first iteration of the ECO found more violations than the whole detailed routing's (41,530),
+so it ripped up far more than the new cells' nets. The ECO takes the wires off every net on a cell
+whose master changed, and the 2,284 threshold swaps keep their footprint and pins, so most of the
+rerouted nets are likely those of swapped cells, rerouted between wires that are now fixed. This
+was not read from the database: the stage was stopped at 15:55 UTC in its sixth iteration, since at
+about 20 minutes an iteration and 7% fewer violations each it could not finish in the session, and
+an unfinished stage leaves no database. The next attempt keeps the wires of cells that only change
+threshold (same pin shapes) and reroutes only the nets of new, moved or resized cells.
+
+Sign-off of the routed database before its ECO
+----------------------------------------------
+
+``make final-top-preeco`` (final stage and GDS in build/flow/amx_top_preeco) and
+``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 12 --record`` at 1874790's flow
+files; see the section below for its verdict.
 
 top-route-5.png shows the tree database: the FIFOs upright at the north edge, each with its
 channel (cross-hatched) above and its soft keep-out beside the pin edge. Not run on this database:

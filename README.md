@@ -8,22 +8,21 @@ reads and overlapping writes, and sends it over a 72-bit credit link on its own 
 command is acknowledged to its port in order. The block has two levels: the top (amx_top, with eight
 32x46 SRAM FIFOs) and one hardened slice (amx_slice) placed eight times.
 
-<img src="runs/top-route-3.png" alt="The routed top, wires on M2 to M7" width="720">
+<img src="runs/top-route-5-routed.png" alt="The routed top (top-route-5), wires on M2 to M7" width="720">
 
 The design is **not signed off** and release 1.0 has not been made. The slice, built from the
 changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run (`signoff run
-signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks, again from the slice files of 83b221c on a rebuilt
-machine with the same figures). The top's last routed database with an ECO (top-route-3) is of the
-frozen RTL and misses setup at SS, shift-mode hold, slew, static drop and its clock targets. The top
-has since been rebuilt against the slice of slice-route-6 with its port FIFOs upright again and M6
-at its whole capacity in global route (top-route-5): it routes globally without overflow, its
-registers get fab_clk at 603.0 to 724.5 ps at SS on global routes and setup reads -144.2 ps there.
-Its detailed routing reached zero violations at the eighth iteration (top-route-4 stayed near 4,870
-with the FIFOs on their side); on its own extraction setup reads -211.8 ps at SS, and there has been
-no ECO or sign-off of it yet. After the freeze the slice's RTL changed for throughput
-and two review findings (the specification, section RTL freeze): a read into a read bucket full of
-other addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
-generations restart at 0 on a link reset.
+signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks; again with `--release` at 1874790,
+SIGNOFF PASS, 29 checks). The top is routed on the changed RTL with its port FIFOs upright
+(top-route-5: zero router violations), and its whole sign-off run on that routed database, before
+any ECO, is SIGNOFF FAIL (top-route-5, at 1874790): setup -211.8 ps at SS, hold in both modes,
+slew and capacitance, static drop, its clock targets and the levels item are open. The top's ECO,
+which times and repairs both modes at both corners, ran its repairs but its detailed routing did not
+converge (3,604 violations after six iterations) and was stopped, so the top has no database after
+an ECO on the changed RTL. After the freeze the slice's RTL changed for throughput and two review
+findings (the specification, section RTL freeze): a read into a read bucket full of other addresses
+goes without a table entry, the slice's unused merged acknowledge bit is gone, and generations
+restart at 0 on a link reset.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -31,14 +30,14 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 ## Targets and results
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
-runs/index.rst. The top's routed figures come from top-route-3 (routing at 374a804, ECO, final stage
-and GDS at 65f8cec, sign-off at 2c16c36, frozen RTL), its global-route figures from top-route-5
-(floorplan at 30fa76c, global route at 7c85b51) and top-cts-9 (7c85b51), and the slice's from slice-route-6 (2889736, changed RTL), unless the row says
-otherwise. Sign-off of the slice: `signoff run signoff/amx_slice.toml -j 6 --record` on
-slice-route-6, SIGNOFF PASS. Sign-off of the top: `signoff run signoff/amx_top.toml -j 10 --record`
-on top-route-3, SIGNOFF FAIL (ir, slack, clocks, electrical, levels and goals open), judged then
-against the earlier locked limits; the rows below are judged against the current ones (top cells
-120,000, static drop 2.4% top and 0.6% slice, die-area goals).
+runs/index.rst. The top's routed figures come from top-route-5 (floorplan to tree stage at 30fa76c,
+global route at 7c85b51, the same stages' files again at 1874790) and its sign-off before any ECO
+(`make final-top-preeco`, then `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 12
+--record` at 1874790's files), with views-2, hold-buffers and metrics-4 on the same database; rows
+that name top-route-3 (frozen RTL, after its ECO) or a global-route figure say so. The slice's
+figures come from slice-route-6 (2889736, changed RTL). Sign-off of the slice: `signoff run
+signoff/amx_slice.toml -j 6 --record` on slice-route-6, SIGNOFF PASS. The rows are judged against
+the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,17 +54,17 @@ against the earlier locked limits; the rows below are judged against the current
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 628.9 to 867.6 ps, 238.7 ps routed (missed); 561.8 to 652.7 ps, 90.8 ps at the tree stage, and 603.0 to 724.5 ps at the top's registers (121.5 ps) with the slices' pins at 391.8 to 407.5 ps on the flow's global routes | flat-timing-3, top-route-5 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%, top 16.33% routed (missed); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (9.73% without) | slice-route-6, hold-buffers, top-cts-9, top-route-5 |
-| SLVT share | 32% of cells | slice 19.8%, top 18.3% | slice-route-6, metrics-3 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 536.4 to 703.6 ps, 167.2 ps routed before the ECO (missed; TT 437.3 to 564.5, FF 384.3 to 488.1), from the top's timing views; 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | views-2, flat-timing-3, top-route-5 |
+| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (top-cts-9, not in the flow) | hold-buffers, top-route-5, top-cts-9 |
+| SLVT share | 32% of cells | slice 19.8%, top 17.9% | slice-route-6, metrics-4 (top-route-5 before the ECO) |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
-| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-3 |
+| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-4 |
 | Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-5, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -252.6 ps, 1179 endpoints (missed; TT +29.0, FF +169.3 ps); -144.2 ps (421) on the flow's global routes | top-route-3, top-route-5 |
-| Top hold, extracted, SS / TT / FF | met | func +22.1 / +14.7 / +1.8 ps; shift -619.5 / -529.2 / -485.6 ps, output hold -463.9 ps (missed) | top-route-3 |
-| Top slew and capacitance | Liberty limits | 157 pins over 320 ps at SS, 2 over 46.08 fF (missed) | top-route-3 |
+| Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
+| Top hold, extracted, SS / TT / FF | met | before the ECO: func met / -7.5 / -31.5 ps (2 and 40 endpoints); shift -133.4 / -73.9 / -31.7 ps (85 / 87 / 128 endpoints, reg_addr into the register bridge) (missed) | top-route-5 |
+| Top slew and capacitance | Liberty limits | before the ECO: 144 pins over 320 ps at SS (worst 423.1 ps, crossbar), 1 at TT and FF; 1 crossbar output at 48.0 fF against 46.08 (missed) | top-route-5 |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
-| Top static IR drop | 2.4% | 8.50% VDD, 6.17% VSS (missed); committed grid, macros alone 1.91% / 1.42% | top-route-3, power-grid-1 |
+| Top static IR drop | 2.4% | 4.07% VDD, 7.67% VSS in the hub (missed; 8.50% / 6.17% at the FIFOs on top-route-3) | top-route-5 |
 | Top LVS and routing | clean | passed; drc on 244 of 1,218 windows | top-route-3 |
 | Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-cts-7 tree database) | scan-shift-5 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
@@ -79,7 +78,7 @@ testbench with its reference model, coverage and mutants at both levels, the con
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
 databases. The slice passes its whole sign-off on the changed RTL and its frozen outline
 (slice-route-6). The top routes globally without overflow (top-route-5). The hand-off targets write
-every view an integrator needs (`make views`, record views-1) and the hold-buffer report per level
+every view an integrator needs (`make views`, record views-2 from top-route-5 before its ECO) and the hold-buffer report per level
 (`make hold-report`, record hold-buffers). The project's own checks run with reject cases: scan
 shift, the four-state simulation, flat timing, the metrics, the views and the hold-buffer report.
 
@@ -97,32 +96,33 @@ Open, each with its figure in signoff/pending:
   what remains. With the FIFOs upright and M6 at its whole capacity the hub's nets detour less, and
   on global routes the top's registers span 603.0 to 724.5 ps and the slices' pins 391.8 to 407.5 ps
   (top-route-5); setup there is -144.2 ps, still from an ungated hub window register into slice 7.
-- shift mode at the top: hold from cfg_clk to fab_clk registers (-619.5 ps), at the outputs (-463.9
-  ps) and inside the slices from pc_clk to fab_clk (-262.0 ps), and scan_clk's port skew (607.8 ps
-  against 500), all on top-route-3. scan_clk has a buffered spine and delayed test inputs at the
-  pc_clk and cfg_clk muxes, which meet the fab_clk registers within about 20 ps on placement
-  parasitics (top-cts-5); not yet routed or signed off. The flow mode leaves part of shift hold
-  untimed (85 misses at the cfg_clk registers on the tree database of top-cts-8), so the top's ECO
-  now times and repairs func and shift at every corner (flow/scripts/top_modes.tcl); tried on that
-  database, not yet in a whole ECO.
-- the top's detailed routing on the changed RTL. In top-route-4 it stayed near 4,870 violations at
-  the port FIFOs' pins, which on their side lie 0.096 um apart along an edge M4 cannot reach. The
-  FIFOs stand upright again with a cell-free channel above each, and global route keeps M6 at its
-  whole capacity, since over a FIFO only M6 crosses (top-route-5: no overflow). Detailed routing then reached zero violations at its eighth
-  iteration (top-route-4: 5,590 after the third, here 461). The ECO with both modes, the final stage
-  and the top's sign-off on it are still to come.
-- the top's slew (157 pins) and capacitance (2 outputs) on top-route-3: the ECO's repair_design now
-  runs with margins and again after its hold repair; not yet run on a routed top
-- the top's static drop, 8.50% / 6.17% against 2.4% on top-route-3: with the FIFOs upright the
-  committed grid has their M5 straps of power-grid-1 again, which solved to 1.91% / 1.42% with the
-  macros' currents alone (2.28% / 1.65% in top-cts-7's comparison), not yet built through routing
-- the top's hold buffers, 16.33% against 8% (top-route-3). The tree stage alone added 9.73% on
-  top-route-5's placement, 5.56% with the chains stitched again in clock-leaf order (top-cts-9),
-  which costs setup at the tree stage (-129.4 against -63.6 ps) because a long new hop can load a
-  flop's QN; a bound on hop length is the next step. The stage's own count had missed the buffers
-  inside the port columns (top-cts-8 had 10.14%, not 9.11%). Scan inputs hold 61.6% of their area, port FIFO inputs 7.6% and slice inputs 5.6%
-  (hold-buffers); about 1,240 sit on link inputs into the slices, whose budgets count from the
-  pc_clk port because the top has no pc_clk register, while the slices capture about 200 ps later
+  Routed and extracted, before the ECO, fab_clk reaches every sink of the hierarchy at 536.4 to
+  703.6 ps at SS (167.2 ps; views-2), against 604.2 to 915.4 ps on top-route-3.
+- shift mode at the top. On top-route-5's routed database before any ECO, shift hold misses by
+  -133.4 / -73.9 / -31.7 ps at SS / TT / FF (85 to 128 endpoints, reg_addr into the register
+  bridge's request registers), against -619.5 ps on top-route-3; the flow mode alone does not time
+  these paths. The top's ECO times and repairs func and shift at every corner
+  (flow/scripts/top_modes.tcl): in its first whole run it placed 1,708 hold buffers for both modes,
+  but its routing did not finish (next item). Shift hold inside the slices in flat timing
+  (-262.0 ps, flat-timing-3) has not been timed again on top-route-5.
+- the top's ECO. Its repairs ran (repair_design with margins, 2,284 threshold swaps taking setup
+  from -218.0 to -171.3 ps on the edited nets' global routes, 1,708 hold buffers in both modes), but
+  its detailed routing fell only from 48,778 to 3,604 violations in six iterations and was stopped
+  (top-route-5). The ECO takes the wires off every net on a cell whose master changed, threshold
+  swaps included; keeping those wires is the next attempt (design review C6). Top-route-5 itself
+  reached zero router violations at its eighth iteration, with the port FIFOs upright under a
+  cell-free channel and M6 at its whole capacity in global route.
+- the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
+  at 48.0 fF), before the ECO (top-route-5)
+- the top's static drop, 4.07% on VDD and 7.67% on VSS against 2.4%, before the ECO (top-route-5).
+  With the FIFOs upright on their M5 straps the worst points left the FIFOs (8.50% / 6.17% there on
+  top-route-3) and lie in the hub at y 149 um, x 244 to 254 um, the VSS one at a clock leaf buffer;
+  the cause there has not been read
+- the top's hold buffers, 10.03% against 8% on top-route-5 before any ECO (all 16,741 from the tree
+  stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs hold 59.1% of the
+  area. Stitching the top's chains again in clock-leaf order after the tree (top-cts-9) took the
+  tree stage to 5.56%, but a long new hop loaded a flop's QN and cost setup (-129.4 against
+  -63.6 ps), so the flow does not re-stitch until hop length is bounded
 - the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
@@ -134,8 +134,9 @@ Open, each with its figure in signoff/pending:
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
 
-Release 1.0 is not made: it waits for both levels' final databases and a `make signoff` from a clean
-checkout.
+Release 1.0 is not made: it waits for the top's database after its ECO and a `make -j2 signoff
+SIGNOFF_FLAGS="--release --record -j 6"` from a clean checkout. `signoff run
+signoff/amx_slice.toml --release` already gives SIGNOFF PASS for the slice (at 1874790, 29 checks).
 
 ## Layout of the repository
 
@@ -173,4 +174,5 @@ Own checks: `make scan-shift`, `fourstate`, `flat-timing`, `metrics`, `hold-repo
 `-reject` target that must fail on a bad input. Hand-off: `make views` (`views-reject`) writes GDS,
 LEF, Liberty per mode and corner, netlists, SPEF, integrator SDC and a copy of the database of each
 level under build/views (`TOP_RUN` names another top work folder). `make signoff` builds both levels
-from the committed files and runs the whole sign-off of each.
+from the committed files and runs the whole sign-off of each; `make -j2 signoff` runs the two side
+by side, and `SIGNOFF_FLAGS` passes options such as `--release --record -j 6` to both.
