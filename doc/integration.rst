@@ -342,10 +342,10 @@ even length, and its output repeats its input delayed by its length.
 To shift, test_mode is set to 1 while the resets are asserted, so that every clock mux passes
 scan_clk, and test_se is then held at 1, which also opens every clock gate. The chains shift on the
 rising edge of scan_clk at up to 100 MHz with the 3.0 ns port budgets above. The longest chain takes
-1,648 cycles to load. Every chain shifts in simulation of the final netlists of both levels (run:
-scan-shift-4, on slice-route-3 and top-route-3). Shift-mode hold at the top and between each slice's
-pc_clk and fab_clk registers is still missed (up to -619.5 ps at SS, top-route-3), so the block's
-shift timing is not signed off. The capture mode is not a signed-off mode, and patterns must mask
+1,648 cycles to load. Every chain shifts in simulation of the routed netlists of both levels (run:
+scan-shift-6, on slice-route-6 and top-route-5 before its ECO). Shift-mode hold is still missed
+(-133.4 ps at SS at the top and -168.7 ps across the hierarchy timed flat, top-route-5 before its
+ECO), so the block's shift timing is not signed off. The capture mode is not a signed-off mode, and patterns must mask
 captures across clock domains, as the register port's crossing.
 
 Hand-off views

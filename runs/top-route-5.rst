@@ -173,10 +173,93 @@ threshold (same pin shapes) and reroutes only the nets of new, moved or resized 
 Sign-off of the routed database before its ECO
 ----------------------------------------------
 
-``make final-top-preeco`` (final stage and GDS in build/flow/amx_top_preeco) and
-``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 12 --record`` at 1874790's flow
-files; see the section below for its verdict.
+``make final-top-preeco`` (final stage and GDS in build/flow/amx_top_preeco, 20 minutes) and
+``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 12 --record`` with 1874790's files
+(4,892 s, beside CI, views, the hold-buffer report, scan shift and flat timing on the same machine).
+The tool's lines, with the pending rows it echoes cut off::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 118 s
+   PASS  structure    6 of 6 items passed, 182 s
+   PASS  bench        25 of 25 items passed, 206 s
+   PASS  grid         7 of 7 items passed, 243 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  crossings    8 of 8 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 320 s
+   PASS  parasitics   3 of 3 items passed, 1129 s
+   OPEN  electrical   1 of 13 items passed, 1131 s
+           fail slew/func/SS: 144 pins over; worst u_hub/u_crossbar/_5541_/Y 0.4231 ns (at most 0.32), u_hub/u_crossbar/_5562_/Y 0.4039 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.04 fF (at most 46.08)
+           fail slew/func/TT: 1 pins over; worst u_hub/u_rejoin/place17032/A 0.3708 ns (at most 0.32)
+           fail capacitance/func/TT: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.07 fF (at most 46.08)
+           fail slew/func/FF: 1 pins over; worst u_hub/u_rejoin/place17032/A 0.3548 ns (at most 0.32)
+           fail capacitance/func/FF: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.11 fF (at most 46.08)
+           fail slew/shift/SS: 144 pins over; worst u_hub/u_crossbar/_5541_/Y 0.4231 ns (at most 0.32), u_hub/u_crossbar/_5562_/Y 0.4039 ns (at most 0.32)
+           fail capacitance/shift/SS: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.04 fF (at most 46.08)
+           fail slew/shift/TT: 1 pins over; worst u_hub/u_rejoin/place17032/A 0.3708 ns (at most 0.32)
+           fail capacitance/shift/TT: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.07 fF (at most 46.08)
+           fail slew/shift/FF: 1 pins over; worst u_hub/u_rejoin/place17032/A 0.3548 ns (at most 0.32)
+           fail capacitance/shift/FF: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.11 fF (at most 46.08)
+   OPEN  slack        30 of 36 items passed, 1149 s
+           fail setup/func/SS: -0.21183 ns (at least 0), u_hub/g_window[7].u_window/launch_entry[5]$_DFF_P_/QN to u_slice7/slc_in_cmd[32]; 771 of 24834 endpoints miss, by 41.9 ns in all
+           fail hold/func/TT: -0.007509 ns (at least 0), u_cfg_bridge/acc_wdata[9]$_DFFE_PP_/QN to u_hub/u_regfile/masks[154]$_SDFFE_PP0P_/SI; 2 of 24744 endpoints miss, by 0.008726 ns in all
+           fail hold/func/FF: -0.031454 ns (at least 0), u_column[7].u_port/in_cmd[14]$_DFF_P_/QN to u_column[7].u_port/u_fifo/u_macro/wdata_in[14]; 40 of 24744 endpoints miss, by 0.1661 ns in all
+           fail hold/shift/SS: -0.13342 ns (at least 0), reg_addr[3] to u_cfg_bridge/request_addr[3]$_DFFE_PP_/D; 85 of 24816 endpoints miss, by 9.298 ns in all
+           fail hold/shift/TT: -0.073882 ns (at least 0), reg_addr[3] to u_cfg_bridge/request_addr[3]$_DFFE_PP_/D; 87 of 24816 endpoints miss, by 4.749 ns in all
+           fail hold/shift/FF: -0.031696 ns (at least 0), reg_addr[3] to u_cfg_bridge/request_addr[3]$_DFFE_PP_/D; 128 of 24816 endpoints miss, by 1.732 ns in all
+   PASS  corners      11 of 11 items passed, 1154 s
+   PASS  macros       11 of 11 items passed, 1156 s
+   PASS  gatesim      24 of 24 items passed, 1214 s
+   PASS  rtl          7 of 7 items passed, 1273 s
+   PASS  power        12 of 12 items passed, 1360 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  lvs          7 of 7 items passed, 1633 s
+   OPEN  ir           0 of 2 items passed, 2027 s
+           fail drop/VDD: 4.0681 % (at most 2.4), 28.5 mV at place11901 (244.458, 149.31)
+           fail drop/VSS: 7.6741 % (at most 2.4), 53.7 mV at clk_leaf_3 (253.854, 149.58)
+   PASS  routing      6 of 6 items passed, 3656 s
+   ERROR sdc          0 of 1 items passed, 4735 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/amx-build/signoff/amx_top/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 4735 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/amx-build/signoff/amx_top/timing/func/SS/audit.log
+   OPEN  clocks       0 of 1 items passed, 4735 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/amx-build/signoff/amx_top/timing/func/SS/audit.log
+   ERROR constrained  0 of 1 items passed, 4735 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/amx-build/signoff/amx_top/timing/func/SS/audit.log
+   PASS  drc          3 of 3 items passed, 4874 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row amx_top:levels: remove the row
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_commands_per_cycle: 6.394 (at least 6.4)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: bench_commands_per_cycle=6.394 bench_ack_latency_cycles=12 bench_random_commands_per_cycle=5.4633 synth_cells=62894 die_area_um2=1.2039e+05 core_area_um2=1.1954e+05 cell_area_um2=12171 wire_length_um=8.9299e+05 power_mw=394.02 period_ns=1 setup_slack_ns=-0.21183 hold_slack_ns=-0.13342
+   SIGNOFF FAIL amx_top (not signed off): 20 passed; failed: sdc, constrained, exceptions, levels; open: ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+What it says:
+
+- SIGNOFF FAIL. Failed: sdc, constrained and exceptions, because the func SS timing audit that they
+  and the clocks item read had not finished after 60 minutes (patience 3) and was stopped; in
+  top-route-3's run the same audit finished within a 48-minute run on ten jobs, also beside
+  other runs; why it took longer here was not read. So the clocks item has no figure on this database either. levels failed only on its
+  pending row: the top now reads the slice of slice-route-6, so that item passes and the row is
+  removed.
+- Open as listed: slack (setup -211.8 ps at SS; hold func -7.5 / -31.5 ps at TT / FF; shift hold
+  -133.4 / -73.9 / -31.7 ps), electrical (144 slew pins at SS, one crossbar output at 48.0 fF), ir
+  (4.07% / 7.67%, in the hub), goals (throughput 6.394).
+- Passed: routing (no router markers), drc on 244 of 1,218 windows, lvs, equivalence, gate-level
+  simulation, power (394.0 mW), parasitics, corners, macros and the rest.
+- --record wrote the twelve figures to runs/signoff.csv.
+
+This is the routed database before any ECO, so its hold is the tree stage's repair on placement
+parasitics; the ECO's repairs are in the section above.
 
 top-route-5.png shows the tree database: the FIFOs upright at the north edge, each with its
-channel (cross-hatched) above and its soft keep-out beside the pin edge. Not run on this database:
-flat timing, scan shift, the metrics and the static drop of the grid with the FIFOs' M5 straps.
+channel (cross-hatched) above and its soft keep-out beside the pin edge. top-route-5-routed.png
+shows the routed top before its ECO (wires on M2 to M7). On the routed database before its ECO:
+views-2, hold-buffers, metrics-4, scan-shift-6 and flat-timing-4 (SS only).

@@ -15,8 +15,10 @@ changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run
 signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks; again with `--release` at 1874790,
 SIGNOFF PASS, 29 checks). The top is routed on the changed RTL with its port FIFOs upright
 (top-route-5: zero router violations), and its whole sign-off run on that routed database, before
-any ECO, is SIGNOFF FAIL (top-route-5, at 1874790): setup -211.8 ps at SS, hold in both modes,
-slew and capacitance, static drop, its clock targets and the levels item are open. The top's ECO,
+any ECO, is SIGNOFF FAIL (top-route-5, 1874790's files): setup -211.8 ps at SS, hold in both
+modes, slew and capacitance, static drop and throughput are open, and the sdc, constrained,
+exceptions and clocks items failed because their func SS timing audit had not finished after 60
+minutes; routing, drc, lvs, equivalence and gate-level simulation passed. The top's ECO,
 which times and repairs both modes at both corners, ran its repairs but its detailed routing did not
 converge (3,604 violations after six iterations) and was stopped, so the top has no database after
 an ECO on the changed RTL. After the freeze the slice's RTL changed for throughput and two review
@@ -54,7 +56,7 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 536.4 to 703.6 ps, 167.2 ps routed before the ECO (missed; TT 437.3 to 564.5, FF 384.3 to 488.1), from the top's timing views; 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | views-2, flat-timing-3, top-route-5 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 561.6 to 697.3 ps, 135.8 ps over the registers, routed before the ECO (missed); 536.4 to 703.6 ps to every sink with the SRAM clock pins (views-2); 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | flat-timing-4, views-2, flat-timing-3, top-route-5 |
 | Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (top-cts-9, not in the flow) | hold-buffers, top-route-5, top-cts-9 |
 | SLVT share | 32% of cells | slice 19.8%, top 17.9% | slice-route-6, metrics-4 (top-route-5 before the ECO) |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
@@ -63,12 +65,12 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
 | Top hold, extracted, SS / TT / FF | met | before the ECO: func met / -7.5 / -31.5 ps (2 and 40 endpoints); shift -133.4 / -73.9 / -31.7 ps (85 / 87 / 128 endpoints, reg_addr into the register bridge) (missed) | top-route-5 |
 | Top slew and capacitance | Liberty limits | before the ECO: 144 pins over 320 ps at SS (worst 423.1 ps, crossbar), 1 at TT and FF; 1 crossbar output at 48.0 fF against 46.08 (missed) | top-route-5 |
-| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 151.2 ps, 224.2 ps on 201 pins (missed) | top-route-3 |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | not measured on top-route-5 (the audit timed out); 151.2 ps, 224.2 ps on 201 pins on top-route-3 (missed) | top-route-5, top-route-3 |
 | Top static IR drop | 2.4% | 4.07% VDD, 7.67% VSS in the hub (missed; 8.50% / 6.17% at the FIFOs on top-route-3) | top-route-5 |
-| Top LVS and routing | clean | passed; drc on 244 of 1,218 windows | top-route-3 |
-| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-cts-7 tree database) | scan-shift-5 |
+| Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before the ECO) | top-route-5 |
+| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-route-5 routed, before its ECO) | scan-shift-6 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
-| Flat timing across the hierarchy, SS | met | setup -347.9 ps, hold +22.1 ps, shift hold -617.2 ps (missed) | flat-timing-3 |
+| Flat timing across the hierarchy, SS | met | before the top's ECO: setup -263.5 ps (872), hold -2.1 ps (1), shift hold -168.7 ps (587) (missed); TT and FF not run | flat-timing-4 |
 
 ## What is closed and what is open
 
@@ -96,8 +98,8 @@ Open, each with its figure in signoff/pending:
   what remains. With the FIFOs upright and M6 at its whole capacity the hub's nets detour less, and
   on global routes the top's registers span 603.0 to 724.5 ps and the slices' pins 391.8 to 407.5 ps
   (top-route-5); setup there is -144.2 ps, still from an ungated hub window register into slice 7.
-  Routed and extracted, before the ECO, fab_clk reaches every sink of the hierarchy at 536.4 to
-  703.6 ps at SS (167.2 ps; views-2), against 604.2 to 915.4 ps on top-route-3.
+  Routed and extracted, before the ECO, fab_clk reaches the hierarchy's registers at 561.6 to
+  697.3 ps at SS (135.8 ps; flat-timing-4, 628.9 to 867.6 ps on top-route-3).
 - shift mode at the top. On top-route-5's routed database before any ECO, shift hold misses by
   -133.4 / -73.9 / -31.7 ps at SS / TT / FF (85 to 128 endpoints, reg_addr into the register
   bridge's request registers), against -619.5 ps on top-route-3; the flow mode alone does not time
@@ -133,6 +135,9 @@ Open, each with its figure in signoff/pending:
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
+- the top's sdc, constrained, exceptions and clocks items on top-route-5: their func SS timing audit
+  had not finished after 60 minutes in the sign-off run and was stopped, so they failed and have no
+  figure on this database; not rerun
 
 Release 1.0 is not made: it waits for the top's database after its ECO and a `make -j2 signoff
 SIGNOFF_FLAGS="--release --record -j 6"` from a clean checkout. `signoff run
