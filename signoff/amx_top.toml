@@ -1,5 +1,9 @@
 include = ["signoff/amx_top.limits.toml", "signoff/amx_top.bumps.toml"]
 design = "designs/amx_top.json"
+# The func SS timing audit of the routed top had not finished after 60 minutes
+# at patience 3 (top-route-5 sign-off, beside other runs), so every time-out of
+# this level is six times the tool's own.
+patience = 6
 
 # the flow's work folder under build/flow: amx_top, or amx_top_preeco for the
 # routed database before its ECO (make final-top-preeco)

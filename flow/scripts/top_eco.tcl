@@ -6,6 +6,7 @@ set ::top_parasitics incremental
 set ::eco_useful_skew 0
 source [file join [file dirname [info script]] top_route_limit.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] top_eco_wires.tcl]
 source [file join [file dirname [info script]] top_vt_swap.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
 source [file join [file dirname [info script]] top_eco_design.tcl]
