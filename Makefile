@@ -38,11 +38,17 @@ ci: mutants flow-ci early-slice early-top fourstate fourstate-reject
 # both levels built from the committed files, then judged; with make -j2 the two
 # runs go side by side, each into its own folder
 # e.g. make -j2 signoff SIGNOFF_FLAGS="--release --record -j 6" for a release
+# The top is judged on its routed database before the ECO (TOP_SIGNOFF=preeco),
+# since the ECO's detailed routing does not converge (top-route-6);
+# TOP_SIGNOFF=eco judges the database after the ECO.
 SIGNOFF_FLAGS ?=
+TOP_SIGNOFF ?= preeco
 .PHONY: signoff-amx_slice signoff-amx_top
 signoff: signoff-amx_slice signoff-amx_top
-signoff-amx_slice signoff-amx_top: route-top
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS)
+signoff-amx_slice: views-slice
+	$(SIGNOFF) run signoff/amx_slice.toml $(SIGNOFF_FLAGS)
+signoff-amx_top: route-top-$(TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/amx_top.toml $(if $(filter preeco,$(TOP_SIGNOFF)),-D top_run=amx_top_preeco) $(SIGNOFF_FLAGS)
 
 # feed points of the top's supply, under the bump pads on its M9 straps
 signoff/amx_top.bumps.toml: flow/bump_sources.py

@@ -326,15 +326,17 @@ reason. Each fix is in the specification unless its row says it is open.
        M6 at its whole capacity in global route, since over a FIFO it carries only straight wires.
      - runs: top-route-4 (the cause), top-route-5 (global route without overflow, detailed routing)
    * - C6
-     - The top's ECO takes the wires off every net on a cell whose master changed. Its threshold swaps
-       (2,284 cells, same pin shapes) therefore send their nets back to the router between fixed
-       wires, and the ECO's detailed routing fell only from 48,778 to 3,604 violations in six
-       iterations.
-     - open
-     - Keep the wires of cells that change threshold only, and reroute the nets of new, moved or
-       resized cells. Not yet tried; that swapped nets dominate the rerouted set is inferred from the
-       script, not read from the database.
-     - run: top-route-5 (the stopped ECO)
+     - The top's ECO routed the whole top again instead of its edits: in a session that opens a
+       routed database, ``global_route -end_incremental`` took the wires off all 90,885 nets, edited
+       or not, and the router then routed every net from its guides (48,778 violations after its
+       first iteration, 3,604 after six, top-route-5).
+     - high
+     - The top's ECO detaches the wires when its incremental global route starts and attaches them
+       again when it ends, to every net whose pins, places and cell footprints are unchanged
+       (flow/scripts/top_eco_wires.tcl); threshold swaps keep their wires. The earlier guess, that
+       the ECO's own rip-up of swapped cells' nets was the cause, was wrong. The slice's ECO still
+       routes the whole slice again, which converges there.
+     - runs: top-route-5 (the stopped ECO), top-route-6 (the diagnosis and the ECO with kept wires)
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

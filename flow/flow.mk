@@ -92,6 +92,25 @@ final-top-preeco:
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) \
 	  "ADDITIONAL_LEFS=$(TOP_GDS_LEFS)" ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 
+# The top's routed database before its ECO, routed and finished in its own work
+# folder. The final stage and GDS run again only when the content of their
+# inputs changes: the routed database, the netlist, the final stage's scripts,
+# the settings, the SDC and the slice's GDS.
+PREECO_INPUTS = $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/1_2_yosys_linked.v flow/amx_top/config.mk \
+  $(sort $(wildcard constraints/amx_top*.sdc)) $(addprefix flow/scripts/,final.tcl open.tcl reports.tcl route_timing.tcl) \
+  $(SLICE_RESULTS)/6_final.gds
+.PHONY: route-top-preeco route-top-eco
+route-top-preeco: views-slice
+	$(TOP_FLOW) detail_route "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
+	@digest=$$(cat $(PREECO_INPUTS) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(TOP_PREECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TOP_PREECO)/final.sha256 2>/dev/null)" = "$$digest" ]; then \
+	  echo "amx_top_preeco final: inputs unchanged, kept $(TOP_PREECO_RESULTS)/6_final.odb"; \
+	else \
+	  rm -f $(TOP_PREECO)/final.sha256 && $(MAKE) --no-print-directory final-top-preeco && echo $$digest > $(TOP_PREECO)/final.sha256; \
+	fi
+
+route-top-eco: route-top
+
 fp-check: place-slice
 	$(FP_CHECK) --db $(FP_CHECK_DB)
 
