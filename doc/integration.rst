@@ -8,10 +8,14 @@ and configuration from the management domain. Port behaviour, command formats an
 are given in the interface specification, and floorplan and clocking are derived in the
 specification.
 
-The block is not signed off. The figures below come from the routed top of top-route-3 and the
-routed slice of slice-route-4, and each names its run. They are regenerated from a later routed
-database by ``make views`` (the views record, runs/views-1.rst for these runs) and ``make
-hold-report`` (runs/hold-buffers.rst), both of which take ``TOP_RUN`` to name the top's work folder.
+The block is not signed off. Release 1.0 hands off the routed top of top-route-5 before its ECO
+(work folder build/flow/amx_top_preeco, built by ``make route-top-preeco``) with the routed slice
+of slice-route-6; the top's ECO, which repairs setup, hold in both modes and slew, did not finish its
+detailed routing (top-route-6), so the handed-off top carries the misses that the README lists.
+Figures name their run; those of top-route-3 (the frozen RTL, after its ECO) are older and say so.
+The views of the released databases are written by ``make views TOP_RUN=amx_top_preeco`` (record
+runs/views-2.rst) and the hold-buffer report by ``make hold-report TOP_RUN=amx_top_preeco``
+(runs/hold-buffers.rst).
 
 Outline and pins
 ----------------
@@ -352,7 +356,7 @@ Hand-off views
 --------------
 
 ``make views`` writes both levels' views under build/views/LEVEL/ from the routed databases, and its
-record (runs/views-1.rst) lists each file with its size and header line. ``TOP_RUN`` names the top's
+record (runs/views-2.rst for release 1.0) lists each file with its size and header line. ``TOP_RUN`` names the top's
 work folder under build/flow, ``HANDOFF_SLICE`` and ``HANDOFF_TOP`` name results folders directly,
 and ``HANDOFF_LABEL_SLICE`` and ``HANDOFF_LABEL_TOP`` give the run names that the records carry. The
 slice views are used by the top and need not leave the block unless the chip times the slices flat.
