@@ -35,8 +35,8 @@ early-top: place-slice
 # and the four-state simulation of both synthesized netlists
 ci: mutants flow-ci early-slice early-top fourstate fourstate-reject
 
-# both levels built from the committed files, then judged; with make -j2 the two
-# runs go side by side, each into its own folder
+# both levels built from the committed files, then judged, the top after the
+# slice; with make -j2 the two levels' builds go side by side
 # e.g. make -j2 signoff SIGNOFF_FLAGS="--release --record -j 6" for a release
 # The top is judged on its routed database before the ECO (TOP_SIGNOFF=preeco),
 # since the ECO's detailed routing does not converge (top-route-6);
@@ -47,7 +47,10 @@ TOP_SIGNOFF ?= preeco
 signoff: signoff-amx_slice signoff-amx_top
 signoff-amx_slice: views-slice
 	$(SIGNOFF) run signoff/amx_slice.toml $(SIGNOFF_FLAGS)
-signoff-amx_top: route-top-$(TOP_SIGNOFF)
+# The top's levels item reads the slice's own run, so the top starts once that
+# run has finished: in the release run the two started together, and the top's
+# levels item found no slice run for the slice's GDS (runs/release-1.0.rst).
+signoff-amx_top: route-top-$(TOP_SIGNOFF) | signoff-amx_slice
 	$(SIGNOFF) run signoff/amx_top.toml $(if $(filter preeco,$(TOP_SIGNOFF)),-D top_run=amx_top_preeco) $(SIGNOFF_FLAGS)
 
 # feed points of the top's supply, under the bump pads on its M9 straps

@@ -10,21 +10,18 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 <img src="runs/top-route-5-routed.png" alt="The routed top (top-route-5), wires on M2 to M7" width="720">
 
-The design is **not signed off** and release 1.0 has not been made. The slice, built from the
-changed RTL on its frozen outline (slice-route-6), passes its whole sign-off run (`signoff run
-signoff/amx_slice.toml -j 6 --record`, SIGNOFF PASS, 28 checks; again with `--release` at 1874790,
-SIGNOFF PASS, 29 checks). The top is routed on the changed RTL with its port FIFOs upright
-(top-route-5: zero router violations), and its whole sign-off run on that routed database, before
-any ECO, is SIGNOFF FAIL (top-route-5, 1874790's files): setup -211.8 ps at SS, hold in both
-modes, slew and capacitance, static drop and throughput are open, and the sdc, constrained,
-exceptions and clocks items failed because their func SS timing audit had not finished after 60
-minutes; routing, drc, lvs, equivalence and gate-level simulation passed. The top's ECO,
-which times and repairs both modes at both corners, ran its repairs but its detailed routing did not
-converge (3,604 violations after six iterations) and was stopped, so the top has no database after
-an ECO on the changed RTL. After the freeze the slice's RTL changed for throughput and two review
-findings (the specification, section RTL freeze): a read into a read bucket full of other addresses
-goes without a table entry, the slice's unused merged acknowledge bit is gone, and generations
-restart at 0 on a link reset.
+The design is **not signed off**. Release 1.0 (tag v1.0) hands off the routed top of top-route-5
+before its ECO with the routed slice of slice-route-6; the release section below gives its sign-off
+verdicts and what stays open. The slice, built from the changed RTL on its frozen outline, passes
+its whole sign-off. The top is routed with zero router violations, but its sign-off fails: setup
+-211.8 ps at SS, hold in both modes, slew and capacitance, static drop and throughput are open. Its
+ECO, which repairs both modes at both corners, did not finish detailed routing: in top-route-5 its
+incremental global route took the wires off every net, and with the wires kept (top-route-6) the
+router still stalled at 3,239 violations after four iterations, where 1,483 hold buffers of the
+tree stage and the ECO crowd a 40 x 20 um box at the register bridge. After the freeze the slice's
+RTL changed for throughput and two review findings (the specification, section RTL freeze): a read
+into a read bucket full of other addresses goes without a table entry, the slice's unused merged
+acknowledge bit is gone, and generations restart at 0 on a link reset.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -33,12 +30,14 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
 runs/index.rst. The top's routed figures come from top-route-5 (floorplan to tree stage at 30fa76c,
-global route at 7c85b51, the same stages' files again at 1874790) and its sign-off before any ECO
-(`make final-top-preeco`, then `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 12
---record` at 1874790's files), with views-2, hold-buffers and metrics-4 on the same database; rows
-that name top-route-3 (frozen RTL, after its ECO) or a global-route figure say so. The slice's
-figures come from slice-route-6 (2889736, changed RTL). Sign-off of the slice: `signoff run
-signoff/amx_slice.toml -j 6 --record` on slice-route-6, SIGNOFF PASS. The rows are judged against
+global route at 7c85b51, the same stages' files again at 1874790), its routed database before any
+ECO (build/flow/amx_top_preeco), and the release run on it (release-1.0: `make -j2 -O signoff
+SIGNOFF_FLAGS="--record -j 5"` from a clean checkout of 255bd4c); the top's timing, slew and
+drop rows read the same in the release run as in the run at 1874790's files unless the row says
+otherwise. views-2, hold-buffers, metrics-4, scan-shift-6 and flat-timing-4/-5 are on the same
+database; rows that name top-route-3 (frozen RTL, after its ECO) or a global-route figure say so.
+The slice's figures come from slice-route-6 (2889736, changed RTL), SIGNOFF PASS in the release
+run. The rows are judged against
 the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
@@ -56,7 +55,7 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 561.6 to 697.3 ps, 135.8 ps over the registers, routed before the ECO (missed); 536.4 to 703.6 ps to every sink with the SRAM clock pins (views-2); 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | flat-timing-4, views-2, flat-timing-3, top-route-5 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 561.6 to 697.3 ps, 135.8 ps over the registers, routed before the ECO (missed; 453.9 to 555.9 ps, 102.0 ps at TT and 396.9 to 478.8 ps, 81.8 ps at FF, flat-timing-5); 536.4 to 703.6 ps to every sink with the SRAM clock pins (views-2); 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | flat-timing-4, views-2, flat-timing-3, top-route-5 |
 | Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (top-cts-9, not in the flow) | hold-buffers, top-route-5, top-cts-9 |
 | SLVT share | 32% of cells | slice 19.8%, top 17.9% | slice-route-6, metrics-4 (top-route-5 before the ECO) |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
@@ -65,12 +64,12 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
 | Top hold, extracted, SS / TT / FF | met | before the ECO: func met / -7.5 / -31.5 ps (2 and 40 endpoints); shift -133.4 / -73.9 / -31.7 ps (85 / 87 / 128 endpoints, reg_addr into the register bridge) (missed) | top-route-5 |
 | Top slew and capacitance | Liberty limits | before the ECO: 144 pins over 320 ps at SS (worst 423.1 ps, crossbar), 1 at TT and FF; 1 crossbar output at 48.0 fF against 46.08 (missed) | top-route-5 |
-| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | not measured on top-route-5 (the audit timed out); 151.2 ps, 224.2 ps on 201 pins on top-route-3 (missed) | top-route-5, top-route-3 |
-| Top static IR drop | 2.4% | 4.07% VDD, 7.67% VSS in the hub (missed; 8.50% / 6.17% at the FIFOs on top-route-3) | top-route-5 |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 61.1 ps at SS (2 of 480 over), 175.8 ps at TT on 28 of 11,618 clock pins (missed); 151.2 ps, 224.2 ps on 201 pins on top-route-3 | release-1.0, top-route-3 |
+| Top static IR drop | 2.4% | 3.96% VDD, 7.56% VSS in the hub (missed; 4.07% / 7.67% in the run at 1874790's files; 8.50% / 6.17% at the FIFOs on top-route-3) | release-1.0, top-route-5 |
 | Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before the ECO) | top-route-5 |
 | Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-route-5 routed, before its ECO) | scan-shift-6 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
-| Flat timing across the hierarchy, SS | met | before the top's ECO: setup -263.5 ps (872), hold -2.1 ps (1), shift hold -168.7 ps (587) (missed); TT and FF not run | flat-timing-4 |
+| Flat timing across the hierarchy | met | before the top's ECO: SS setup -263.5 ps (872), func hold -2.1 / -9.3 / -31.9 ps at SS / TT / FF (1 / 3 / 44), shift hold -168.7 / -93.0 / -40.3 ps (587 / 274 / 226) (missed) | flat-timing-4 (SS), flat-timing-5 (TT, FF) |
 
 ## What is closed and what is open
 
@@ -109,17 +108,23 @@ Open, each with its figure in signoff/pending:
   (-262.0 ps, flat-timing-3) has not been timed again on top-route-5.
 - the top's ECO. Its repairs ran (repair_design with margins, 2,284 threshold swaps taking setup
   from -218.0 to -171.3 ps on the edited nets' global routes, 1,708 hold buffers in both modes), but
-  its detailed routing fell only from 48,778 to 3,604 violations in six iterations and was stopped
-  (top-route-5). The ECO takes the wires off every net on a cell whose master changed, threshold
-  swaps included; keeping those wires is the next attempt (design review C6). Top-route-5 itself
-  reached zero router violations at its eighth iteration, with the port FIFOs upright under a
-  cell-free channel and M6 at its whole capacity in global route.
+  its detailed routing does not converge. In top-route-5 the incremental global route took the wires
+  off every net, so the router routed the whole top again (3,604 violations after six iterations);
+  the ECO now keeps the wires of every net whose pins are unchanged (design review C6), and in
+  top-route-6 the router started from 89,747 routed nets and still stood at 3,239 violations after
+  four iterations, mostly shorts on M2. 933 of the ECO's 2,052 new or moved cells sit in one
+  40 x 20 um box at the register bridge, which then holds 1,483 hold buffers chained into the SE
+  and D pins of 85 of its scan flops: the flow mode's repair from test_se, which neither signed-off
+  mode times, and the shift-mode hold from reg_addr. The fix is in the constraints (top-route-6),
+  and a constraint change rebuilds the top from its floorplan.
 - the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
   at 48.0 fF), before the ECO (top-route-5)
-- the top's static drop, 4.07% on VDD and 7.67% on VSS against 2.4%, before the ECO (top-route-5).
+- the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0; 4.07% / 7.67% in top-route-5's run).
   With the FIFOs upright on their M5 straps the worst points left the FIFOs (8.50% / 6.17% there on
   top-route-3) and lie in the hub at y 149 um, x 244 to 254 um, the VSS one at a clock leaf buffer;
-  the cause there has not been read
+  in the sign-off's voltage maps the drop sits in the hub's lowest rows (y 140 to 160 um, above
+  the slice row), while every 40 x 20 um box outside that band reads at most 14 mV on VDD and 17 mV
+  on VSS; why that band drops more on the same strap pitch was not settled
 - the top's hold buffers, 10.03% against 8% on top-route-5 before any ECO (all 16,741 from the tree
   stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs hold 59.1% of the
   area. Stitching the top's chains again in clock-leaf order after the tree (top-cts-9) took the
@@ -135,13 +140,35 @@ Open, each with its figure in signoff/pending:
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
-- the top's sdc, constrained, exceptions and clocks items on top-route-5: their func SS timing audit
-  had not finished after 60 minutes in the sign-off run and was stopped, so they failed and have no
-  figure on this database; not rerun
+- two failures of the release run that the previous run on the same database did not have (5ab1323:
+  rtl and levels passed). rtl: 8 of 730 outputs (cl_ack_valid) differ and 72 registers' next
+  states were left undecided, the tool naming 8 RTL registers cl_ack_valid without a partner in the
+  netlist, although neither the RTL nor the top's netlist changed since that run; why was not read.
+  levels: the top's run found no run of the slice that had judged the slice's GDS, since the two
+  runs started together and the slice's run was writing its folder; the top now starts after the
+  slice's run (Makefile), not rerun. The top's sdc, constrained and exceptions items, which had
+  timed out at 60 minutes, passed in this run (patience 6).
 
-Release 1.0 is not made: it waits for the top's database after its ECO and a `make -j2 signoff
-SIGNOFF_FLAGS="--release --record -j 6"` from a clean checkout. `signoff run
-signoff/amx_slice.toml --release` already gives SIGNOFF PASS for the slice (at 1874790, 29 checks).
+## Release 1.0
+
+Release 1.0 (tag v1.0) hands off the routed slice of slice-route-6 (build/flow/amx_slice) and the
+routed top of top-route-5 before its ECO (build/flow/amx_top_preeco), with their views (views-2),
+the hold-buffer report (hold-buffers) and the integration notes (doc/integration.rst). The slice is
+signed off; the top is not, and every item above stays open with its figure and cause in
+signoff/pending. Its sign-off, from a clean checkout of 255bd4c (the commits after it up to the release
+change records, docs, the pending list's wording and, in the Makefile, only the order of the two
+sign-off runs; runs/release-1.0.rst):
+
+- `make -j2 -O signoff SIGNOFF_FLAGS="--record -j 5"`: amx_slice SIGNOFF PASS (28 checks);
+  amx_top SIGNOFF FAIL (22 checks passed; open as listed: slack, electrical, ir, clocks, goals;
+  failed: rtl and levels, below; 11,526 s for the whole target)
+- `signoff run signoff/amx_slice.toml --release`: SIGNOFF PASS (29 checks, 5,236 s)
+- `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release`: not finished. Its first
+  try, beside the two whole runs, was stopped by a memory guard at 2 GB free after 15 judged checks
+  (13 passed; slack and electrical failed, as their open items must under the release bars); the
+  second was stopped after 9 judged checks, all passed, so that the whole run could finish inside
+  the session. A release run of
+  the top cannot pass while anything is open.
 
 ## Layout of the repository
 
@@ -173,11 +200,18 @@ installs what it needs and calls it.
 
 Flow targets: `make synth-slice`, `place-slice`, `cts-slice`, `route-slice`, `views-slice`,
 `synth-top`, `place-top`, `cts-top`, `route-top` (`make -o views-slice route-top` keeps the slice as
-built), `final-top-preeco` (final stage and GDS of the routed top before its ECO), `fp-check`. Each
+built), `route-top-preeco` (the top routed, then its final stage and GDS before the ECO in
+build/flow/amx_top_preeco, run again only when their inputs' content changes; `final-top-preeco`
+runs them unconditionally), `fp-check`. Each
 stage runs again when the content of its inputs changes (flow/run_stages.py).
 Own checks: `make scan-shift`, `fourstate`, `flat-timing`, `metrics`, `hold-report`, each with a
 `-reject` target that must fail on a bad input. Hand-off: `make views` (`views-reject`) writes GDS,
 LEF, Liberty per mode and corner, netlists, SPEF, integrator SDC and a copy of the database of each
 level under build/views (`TOP_RUN` names another top work folder). `make signoff` builds both levels
 from the committed files and runs the whole sign-off of each; `make -j2 signoff` runs the two side
-by side, and `SIGNOFF_FLAGS` passes options such as `--release --record -j 6` to both.
+by side, and `SIGNOFF_FLAGS` passes options such as `--record -j 5` to both (the tool refuses
+`--release` with `--record`). The top is judged on its routed database before the ECO
+(`TOP_SIGNOFF=preeco`, the default, since the ECO does not route); `TOP_SIGNOFF=eco` judges the
+database after the ECO. A release run per level: `signoff run signoff/amx_slice.toml --release` and
+`signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release`, each with an `--out` of its
+own when it runs beside `make signoff`.
