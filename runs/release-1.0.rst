@@ -230,3 +230,21 @@ The second try (-j 3, from 22:43) was stopped at 23:19 UTC after 9 judged checks
 timing audits could finish inside the session. Under the release bars nothing may be open, so the
 top's release run fails while the items above are open; its output for release 1.0 is the part
 above.
+
+rtl and levels, run again alone
+-------------------------------
+
+``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --only rtl,levels -j 4 --out
+build/signoff/amx_top-rtl`` with 8b59902's files, after the release run and beside CI (409 s)::
+
+   PASS  rtl          7 of 7 items passed, 400 s
+           note: compared only with test_se = 0
+           note: outputs not compared: test_so_slc[0], test_so_slc[1], test_so_slc[2], test_so_slc[3], test_so_slc[4] and 67 more
+           note: not a full proof: 376 of 37561 compare points rest on 20000 random cycles (u_hub.g_lane[0].hashed_bucket[0], u_hub.g_lane[0].hashed_bucket[1], u_hub.g_lane[0].hashed_bucket[2] and 373 more)
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL amx_top (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebui
+
+Both passed, so the release run's rtl and levels failures did not repeat. levels now found the
+slice's finished run. rtl reported 7 items here against 6 in the release run, and rests 376 compare
+points on random cycles; what made the release run's comparison miss the cl_ack_valid registers'
+partners was not read.

@@ -140,14 +140,17 @@ Open, each with its figure in signoff/pending:
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
-- two failures of the release run that the previous run on the same database did not have (5ab1323:
-  rtl and levels passed). rtl: 8 of 730 outputs (cl_ack_valid) differ and 72 registers' next
-  states were left undecided, the tool naming 8 RTL registers cl_ack_valid without a partner in the
-  netlist, although neither the RTL nor the top's netlist changed since that run; why was not read.
-  levels: the top's run found no run of the slice that had judged the slice's GDS, since the two
-  runs started together and the slice's run was writing its folder; the top now starts after the
-  slice's run (Makefile), not rerun. The top's sdc, constrained and exceptions items, which had
-  timed out at 60 minutes, passed in this run (patience 6).
+- two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
+  8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
+  tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
+  found no run of the slice that had judged the slice's GDS, since the two runs started together
+  and the slice's run was writing its folder; the top now starts after the slice's run (Makefile).
+  Run again alone afterwards (`signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --only
+  rtl,levels --out build/signoff/amx_top-rtl`, 409 s, 8b59902's files), both passed: rtl 7 of 7
+  items, with 376 of 37,561 compare points resting on 20,000 random cycles rather than a proof. Why
+  the release run's rtl item, under the load of two top runs and flat timing, found registers
+  without a partner was not read. The top's sdc, constrained and exceptions items, which had timed
+  out at 60 minutes before, passed in the release run (patience 6).
 
 ## Release 1.0
 
@@ -161,7 +164,7 @@ sign-off runs; runs/release-1.0.rst):
 
 - `make -j2 -O signoff SIGNOFF_FLAGS="--record -j 5"`: amx_slice SIGNOFF PASS (28 checks);
   amx_top SIGNOFF FAIL (22 checks passed; open as listed: slack, electrical, ir, clocks, goals;
-  failed: rtl and levels, below; 11,526 s for the whole target)
+  failed: rtl and levels, above; 11,526 s for the whole target)
 - `signoff run signoff/amx_slice.toml --release`: SIGNOFF PASS (29 checks, 5,236 s)
 - `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release`: not finished. Its first
   try, beside the two whole runs, was stopped by a memory guard at 2 GB free after 15 judged checks
