@@ -38,7 +38,48 @@ if {$sdc_mode ne "shift"} {
 # scan_clk
 if {$sdc_mode ne "func"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+}
+
+# scan_clk in each functional domain
+# In shift every clock mux passes scan_clk. A generated clock on each mux's
+# output names the share of scan_clk that one functional domain's tree carries
+# (scan_clk_fab, scan_clk_cfg, scan_clk_pc0 to scan_clk_pc7), so that each port
+# group counts its budget from the registers of its own domain, as in func.
+# The flow mode leaves test_mode free, so each mux output carries two clocks
+# there, and it creates none (two generated clocks on one pin stop the tree
+# builder).
+if {$sdc_mode eq "shift"} {
+  # The kit has no mux cell: each mux is kept as a hierarchy of gates, and its
+  # output is the one gate output that drives a net outside the mux.
+  proc clock_mux_output {mux} {
+    set found {}
+    foreach pin [get_pins -quiet "$mux/*/Y"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && [string first "$mux/" [get_full_name $net]] != 0} {
+        lappend found $pin
+      }
+    }
+    if {[llength $found] != 1} {
+      error "clock mux $mux: [llength $found] gate outputs leave it, one expected"
+    }
+    return $found
+  }
+  # the scan clock of each domain by its mux's output pin, for amx_top_scan.sdc
+  array unset ::scan_domain_clock
+  set domain_muxes [list scan_clk_fab u_fab_clk_mux scan_clk_cfg u_cfg_clk_mux]
+  foreach i {0 1 2 3 4 5 6 7} {
+    lappend domain_muxes scan_clk_pc$i "u_pc_clk_mux\[$i\].u_mux"
+  }
+  foreach {name mux} $domain_muxes {
+    set output [clock_mux_output $mux]
+    set ::scan_domain_clock([get_full_name $output]) $name
+    # scan_clk as the fabric, register port or a slice's pseudo-channel
+    # domain receives it, at the output of that domain's clock mux
+    create_generated_clock -name $name -source [get_ports scan_clk] -divide_by 1 -combinational $output
+  }
+}
+if {$sdc_mode ne "func"} {
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 }
 
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -106,37 +147,44 @@ proc link_ports {names link width} {
   return [get_ports $bits]
 }
 
+# port groups
+set client_in [get_ports {cl_valid[*] cl_cmd[*]}]
+set client_out [get_ports {cl_ready[*] cl_ack_valid[*] cl_ack_tag[*] cl_ack_status[*]}]
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*] reg_error}]
+foreach i {0 1 2 3 4 5 6 7} {
+  set link_in($i) [concat \
+    [link_ports {sch_credit sch_rtr_valid} $i 1] \
+    [link_ports {sch_rtr_data} $i 16]]
+  set link_out($i) [concat \
+    [link_ports {sch_cmd_valid sch_rtr_ready sch_link_up} $i 1] \
+    [link_ports {sch_cmd_data} $i 72]]
+}
+
 if {$sdc_mode ne "shift"} {
 
   # client ports on fab_clk
-  port_budget fab_clk \
-    [get_ports {cl_valid[*] cl_cmd[*]}] 450 \
-    [get_ports {cl_ready[*] cl_ack_valid[*] cl_ack_tag[*] cl_ack_status[*]}] 450
+  port_budget fab_clk $client_in 450 $client_out 450
 
   # scheduler links on pc_clk0 to pc_clk7
   foreach i {0 1 2 3 4 5 6 7} {
-    set link_in [concat \
-      [link_ports {sch_credit sch_rtr_valid} $i 1] \
-      [link_ports {sch_rtr_data} $i 16]]
-    set link_out [concat \
-      [link_ports {sch_cmd_valid sch_rtr_ready sch_link_up} $i 1] \
-      [link_ports {sch_cmd_data} $i 72]]
-    port_budget pc_clk$i $link_in 500 $link_out 440
+    port_budget pc_clk$i $link_in($i) 500 $link_out($i) 440
   }
 
   # register port on cfg_clk
-  port_budget cfg_clk \
-    [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}] 4000 \
-    [get_ports {reg_ack reg_rdata[*] reg_error}] 4000
+  port_budget cfg_clk $register_in 4000 $register_out 4000
 
 } else {
 
-  # functional ports on scan_clk
+  # functional ports on their own domain's scan clock
   # Only scan_clk runs during shift, so the tester's 3.0 ns budget stands in for
-  # the functional one and every output keeps a timed path.
-  port_budget scan_clk \
-    [get_ports {cl_valid[*] cl_cmd[*] sch_credit[*] sch_rtr_valid[*] sch_rtr_data[*] reg_req reg_write reg_addr[*] reg_wdata[*]}] 3000 \
-    [get_ports {cl_ready[*] cl_ack_* sch_cmd_* sch_rtr_ready[*] sch_link_up[*] reg_ack reg_rdata[*] reg_error}] 3000
+  # the functional one and every output keeps a timed path. Each group counts
+  # from the registers of the domain that it meets in func.
+  port_budget scan_clk_fab $client_in 3000 $client_out 3000
+  foreach i {0 1 2 3 4 5 6 7} {
+    port_budget scan_clk_pc$i $link_in($i) 3000 $link_out($i) 3000
+  }
+  port_budget scan_clk_cfg $register_in 3000 $register_out 3000
 
 }
 
@@ -170,6 +218,20 @@ if {$sdc_mode ne "shift"} {
   # a synchronizer's first stage has no hold relation to the launching clock
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fab_clk]
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks cfg_clk]
+}
+if {$sdc_mode eq "shift"} {
+  # In shift test_se holds every scan flop on its scan input. SDFHx1's Liberty
+  # next state, (!D * !SE) + (!D * !SI) + (SE * !SI), is !SI alone while SE is
+  # 1, so a value on its D pin reaches no state. The scan shift simulation
+  # (make scan-shift) shifts random bits through every chain with test_se held
+  # at 1, so that the functional logic drives the D pins from the shifting
+  # state, and each chain still gives out exactly what went in. The register
+  # port's answer crosses from fabric registers into these cfg_clk registers'
+  # D pins, which the cfg_clk tree's scan clock reaches up to 220 ps after the
+  # fabric's (top-route-5). The exception names exactly those D pins; their
+  # scan inputs keep their hold checks.
+  set_false_path -hold -from [get_clocks scan_clk_fab] \
+    -to [get_pins {u_cfg_bridge/reg_rdata*/D u_cfg_bridge/reg_error*/D u_cfg_bridge/u_answer_sync/meta*/D}]
 }
 if {$sdc_mode eq "flow"} {
   # With test_se free, scan_clk also clocks the register port's functional paths,
