@@ -100,9 +100,13 @@ check_macros
 repair_ties
 
 # taps and end caps
+# Rows stop three rows short of a macro's north and south edges. The grid's
+# 0.54 um halo around each slice ends the M5 straps just past the first two
+# rails beyond it, so cells in a row there drew their current along M1 and M2
+# from stacks only in the channels, 70.8 um apart (7.56% static drop on VSS).
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x [expr {4 * $site_w}] -halo_width_y $row_h
+  -halo_width_x [expr {4 * $site_w}] -halo_width_y [expr {3 * $row_h}]
 
 # free strip for the SRAM input hold buffers
 foreach keep_out $keep_outs {

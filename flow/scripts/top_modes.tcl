@@ -30,12 +30,17 @@ proc top_modes_after_source {command code result op} {
     }
     read_db $::env(RESULTS_DIR)/$db
 
+    # Each corner's shift scene has a mode of its own: with several corners
+    # in one mode, the latency of the generated scan clocks at the clock mux
+    # outputs took the fast corner's delays in the slow scene (the cfg_clk
+    # leg's delay chain at 14 ps a buffer instead of 26), which showed false
+    # shift hold misses of up to -166.7 ps at SS.
     set_mode func
-    set_mode shift
     set scenes {}
     foreach corner $corners {
+      set_mode shift_$corner
       define_scene $corner -mode func -liberty [dict get $corner_libs $corner]
-      define_scene ${corner}_shift -mode shift -liberty [dict get $corner_libs $corner]
+      define_scene ${corner}_shift -mode shift_$corner -liberty [dict get $corner_libs $corner]
       lappend scenes $corner ${corner}_shift
     }
     set ::clock_tree_built 1
@@ -51,14 +56,16 @@ proc top_modes_after_source {command code result op} {
     # held at 0 while the shift files are read.
     set functional_clocks [get_ports {fab_clk cfg_clk pc_clk[*]}]
     set_case_analysis 0 $functional_clocks
-    sta::set_cmd_scene [sta::find_scene [lindex $corners 0]_shift]
     set ::SIGNOFF_MODE shift
-    # The guard of /opt/signoff/sdc.tcl against a second referenced input delay
-    # keeps its ports across modes, and the shift file sets the same ports again
-    # in a mode of its own, so the list is cleared first.
-    set ::clock_arrival::referenced {}
-    read_sdc $::env(SDC_FILE)
-    read_sdc [file join [file dirname $::env(SDC_FILE)] amx_top_scan.sdc]
+    foreach corner $corners {
+      sta::set_cmd_scene [sta::find_scene ${corner}_shift]
+      # The guard of /opt/signoff/sdc.tcl against a second referenced input
+      # delay keeps its ports across modes, and the shift file sets the same
+      # ports again in a mode of its own, so the list is cleared first.
+      set ::clock_arrival::referenced {}
+      read_sdc $::env(SDC_FILE)
+      read_sdc [file join [file dirname $::env(SDC_FILE)] amx_top_scan.sdc]
+    }
     unset ::SIGNOFF_MODE
     sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
     unset_case_analysis $functional_clocks
