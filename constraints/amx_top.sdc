@@ -50,12 +50,17 @@ if {$sdc_mode ne "func"} {
 # builder).
 if {$sdc_mode eq "shift"} {
   # The kit has no mux cell: each mux is kept as a hierarchy of gates, and its
-  # output is the one gate output that drives a net outside the mux.
+  # output is the one gate output that drives no other gate of the mux.
   proc clock_mux_output {mux} {
     set found {}
     foreach pin [get_pins -quiet "$mux/*/Y"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] && [string first "$mux/" [get_full_name $net]] != 0} {
+      set inside 0
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {$load ne $pin && [string first "$mux/" [get_full_name $load]] == 0} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
         lappend found $pin
       }
     }

@@ -66,7 +66,15 @@ proc scan_port_clock {port} {
       }
     }
   } else {
-    set clock_pins [get_fanin -to $port -startpoints_only -flat]
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {![llength [get_ports -quiet [get_full_name $start]]]} {
+        lappend clock_pins $start
+      }
+    }
+  }
+  # until the chains are stitched a scan port reaches no register
+  if {![llength $clock_pins]} {
+    return scan_clk_fab
   }
   set found {}
   foreach pin $clock_pins {
