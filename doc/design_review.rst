@@ -6,7 +6,7 @@ through it and recomputing its budgets. Rows 1 to 12 are the findings of that re
 S4 those of a second review of the changed plan. Rows D1 to D3 are doubts that were raised and not
 yet shown either way. Rows M1 and M2 come from mutants of the frozen RTL that no bench run caught.
 Rows F1 to F11 work cases through the changes made after the RTL freeze (reads without an entry, the
-removed acknowledge bit and the generation reset). Rows C1 to C6 come from the routed top, its
+removed acknowledge bit and the generation reset). Rows C1 to C7 come from the routed top, its
 detailed routing and the workload run. Where a case holds, the fix column gives the
 reason. Each fix is in the specification unless its row says it is open.
 
@@ -301,8 +301,14 @@ reason. Each fix is in the specification unless its row says it is open.
      - high
      - Each pc_clk and cfg_clk mux's test input is delayed until its registers meet the fab_clk
        registers in shift (the slice's pc_clk pin by the difference of its two internal trees). The
-       functional inputs are not touched. Open until a routed top is signed off in shift.
-     - runs: top-route-3 and flat-timing-3 (the misses), top-cts-5 (the legs on placement parasitics)
+       functional inputs are not touched. In shift a generated clock at each mux output gives each
+       domain its own scan clock, and every port group and scan port counts its budget from its own
+       domain's registers. The fabric's answer registers still reach cfg_clk registers' D pins
+       about 220 ps early, and those 34 D pins carry a hold exception, since a scan flop stores SI
+       alone while test_se is 1. The ECO times each corner's shift scene in a mode of its own. Open
+       until a routed top is signed off in shift.
+     - runs: top-route-3 and flat-timing-3 (the misses), top-cts-5 (the legs on placement
+       parasitics), shift-domains-1 (the domain clocks on top-route-5's routed database)
    * - C3
      - The scan_clk port drives the eight pc_clk muxes along the slice row unbuffered, 1.065 ns of
        slew, and neither the tree stage nor repair_design touches a clock net.
@@ -337,6 +343,14 @@ reason. Each fix is in the specification unless its row says it is open.
        the ECO's own rip-up of swapped cells' nets was the cause, was wrong. The slice's ECO still
        routes the whole slice again, which converges there.
      - runs: top-route-5 (the stopped ECO), top-route-6 (the diagnosis and the ECO with kept wires)
+   * - C7
+     - The top's static drop sat on the first supply rails above and the last below the slice row,
+       which met M5 only in the channels between slices (18 stacks, 70.8 um apart), since the taps'
+       one-row halo left a row where the slice grid's 0.54 um halo had cut the M5 straps back.
+     - high
+     - Rows stop three rows from a macro's north and south edges, so no cell sits on those rails.
+       Open until the drop is read on a routed database.
+     - run: ir-band-1
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

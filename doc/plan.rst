@@ -660,6 +660,10 @@ their supply from M7 onto their M6 pins. Each table SRAM and each port FIFO has 
 because over a port FIFO M6 is the only layer that crosses and carries straight wires alone. M7 and M8 are dense because
 the port FIFOs and table SRAMs each draw about 10 mA in sign-off's power analysis, and a sparser grid left 8.5% of drop at
 the top's FIFOs and 1.3% at the slice's SRAMs (runs: top-route-3, slice-route-3, power-grid-1).
+The top's M5 straps stop 0.54 um from each slice, and the grid tool ends a cut strap at its last
+via, so the top's rows stop three rows (0.81 um) from a macro's north and south edges. With one row,
+the first rails above and the last below the slice row met M5 only in the channels and carried
+most of the top's drop (run: ir-band-1).
 
 The 3% static IR-drop limit is split into 2.4% for the top and 0.6% inside a slice, because the
 drops of the two levels add. For IR analysis each 64x64 macro draws 1.5 mW and each 32x46 macro 1.0
@@ -686,6 +690,16 @@ In shift mode test_mode is 1 and all clock multiplexers pass scan_clk. The fab_c
 of a slice then share one clock. The slice constraints therefore place scan_clk on both clock ports
 in shift mode, so that the paths between the two groups are timed and their hold is repaired (design
 review row D1).
+
+At the top, shift mode puts a generated clock on each multiplexer's output (scan_clk_fab,
+scan_clk_cfg and scan_clk_pc0 to scan_clk_pc7), so that each domain's share of scan_clk has a name.
+Each functional port group keeps its 3.0 ns shift budget but counts it from the registers of the
+domain it meets in func, and each scan port from the domain of its chain, since the chains are
+stitched within one domain. The register port's answer crosses from fabric registers into cfg_clk
+registers' D pins, which the cfg_clk tree reaches about 220 ps later in shift. A scan flop stores SI
+alone while test_se is 1, so those D pins, and only they, carry a hold exception in shift (design
+review row C2). Both signed-off modes hold test_se by case analysis, so the flow mode, which leaves
+it free, gives it no budget either.
 
 Protocol models
 ---------------
