@@ -1,6 +1,4 @@
 # scan chains in clock-leaf order
-# Not sourced by any stage: the top's tree stage does not re-stitch until hop length is
-# bounded (top-cts-9 lost setup to a long hop on a flop's QN).
 # The chains are stitched after global placement, before the tree exists, so
 # most neighbours on a chain hang on different leaves whose clock paths part
 # high in the tree. The derates then act on the unshared part of both paths,

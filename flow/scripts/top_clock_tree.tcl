@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
 source [file join [file dirname [info script]] top_gate_split.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # slow and fast corners
 # The SRAMs have one view for both corners. The slice has a routed view for each.
@@ -723,7 +724,7 @@ proc cell_summary {label} {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $area}]
     }
@@ -750,16 +751,22 @@ foreach corner {slow fast} {
 }
 close $out
 
-# The strips in front of the SRAM pin edges were kept free for exactly the hold
-# buffers that follow, so they are opened to the detailed placer here.
-foreach blockage [$block getBlockages] {
-  $blockage setSoft
-}
+# The strips in front of the FIFOs' pin edges are soft from the floorplan on, so
+# the hold buffers that follow may use them. The routing channels over the
+# FIFOs stay hard.
 
-# setup and hold repair at both corners
+# setup repair, chains in leaf order, hold repair at both corners
 # Flat timing across the hierarchy reads hold inside a block a few ps worse than
 # the block alone, so hold is repaired to 10 ps.
 repair_timing -setup -max_passes 10
+reorder_scan_chains test_si_top 100 $reports/4_cts_scan_chains.rpt
+estimate_parasitics -placement
+
+# A flop drives its logic and its next scan input from one QN pin, and a long
+# new hop left 508 ps of slew on one (top-cts-9), so slew and capacitance are
+# repaired again before hold.
+repair_design
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
