@@ -199,37 +199,80 @@ What it says:
   starts the top after the slice's run; the top was not run again.
 - power reads 87.76 mW on the workload at TT, against 394.0 mW in the run at 1874790's files on the
   same database and bench; the static drop follows it (3.96% / 7.56% against 4.07% / 7.67%). The
-  cause of the change was not read.
+  difference is eight times the slice's own 38.28 mW: the top counts each slice with its own run's
+  power, and the slice's run, started beside it, had emptied its folder when the top's power item
+  read it (the cause of the levels failure below), so each slice counted 0 W in power and drop
+  (runs/ir-band-1.rst). The top's release run below, which started after the slice's run had
+  finished, reads 394.02 mW and 4.07% / 7.67% again. The recorded power_mw of 87.764 in
+  runs/signoff.csv is therefore the top without its slices.
 - --record wrote 16 figures of each level to runs/signoff.csv (copied from the clone).
 
 amx_top, ``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release``
 ---------------------------------------------------------------------------------
 
-Not finished. The first try (-j 4, beside the whole target and the slice's release run) was stopped
-at 22:34 UTC by a memory guard (a loop outside the repository that stops this run when the machine
-has under 3 GB free) after 15 judged checks::
+The first try (-j 4, beside the whole target and the slice's release run) was stopped at 22:34 UTC
+by a memory guard (a loop outside the repository that stops this run when the machine has under
+3 GB free) after 15 judged checks, and a second (-j 3) was stopped after 9 so that the whole
+target's timing audits could finish. A third try ran to the end in the next session, alone at
+first and then beside the top's rebuild and CI, from the same clone of 255bd4c
+(``signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release -j 6 --out
+build/signoff/amx_top-release``, 8,308 s, 16.2 GB at most). SIGNOFF FAIL, 24 checks passed, the
+open items failing as the release bars require, and record failing on the power figure above. The
+tool's lines, notes and the long pending texts cut off::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 93 s
+   PASS  size         2 of 2 items passed, 92 s
    PASS  design       14 of 14 items passed, 129 s
-   PASS  structure    6 of 6 items passed, 223 s
-   PASS  placement    4 of 4 items passed, 256 s
-   PASS  grid         7 of 7 items passed, 322 s
-   PASS  equiv        6 of 6 items passed, 430 s
-   PASS  crossings    8 of 8 items passed, 470 s
-   PASS  bench        25 of 25 items passed, 1010 s
-   PASS  lvs          7 of 7 items passed, 1642 s
-   PASS  macros       11 of 11 items passed, 1683 s
-   PASS  parasitics   3 of 3 items passed, 1758 s
-   FAIL  electrical   1 of 13 items passed, 1758 s
-   FAIL  slack        30 of 36 items passed, 1763 s
-   PASS  corners      11 of 11 items passed, 1765 s
+   PASS  placement    4 of 4 items passed, 133 s
+   PASS  structure    6 of 6 items passed, 178 s
+   PASS  grid         7 of 7 items passed, 271 s
+   PASS  crossings    8 of 8 items passed, 286 s
+   PASS  equiv        6 of 6 items passed, 350 s
+   PASS  bench        25 of 25 items passed, 1017 s
+   PASS  coverage     3 of 3 items passed, 1114 s
+   PASS  parasitics   3 of 3 items passed, 1358 s
+   FAIL  electrical   1 of 13 items passed, 1358 s
+           fail slew/func/SS: 144 pins over; worst u_hub/u_crossbar/_5541_/Y 0.4231 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_hub/u_crossbar/_5193_/Y 48.04 fF (at most 46.08)
+   FAIL  slack        30 of 36 items passed, 1363 s
+           fail setup/func/SS: -0.21183 ns (at least 0), u_hub/g_window[7].u_window/launch_entry[5]$_DFF_P_/QN to u_slice7/slc_in_cmd[32]; 771 of 24834 endpoints miss
+           fail hold/func/TT: -0.007509 ns (at least 0); 2 of 24744 endpoints miss
+           fail hold/func/FF: -0.031454 ns (at least 0); 40 of 24744 endpoints miss
+           fail hold/shift/SS: -0.13342 ns (at least 0), reg_addr[3] to u_cfg_bridge/request_addr[3]$_DFFE_PP_/D; 85 of 24816 endpoints miss
+           fail hold/shift/TT: -0.073882 ns (at least 0); 87 of 24816 endpoints miss
+           fail hold/shift/FF: -0.031696 ns (at least 0); 128 of 24816 endpoints miss
+   PASS  corners      11 of 11 items passed, 1365 s
+   PASS  lvs          7 of 7 items passed, 1440 s
+   PASS  macros       11 of 11 items passed, 1470 s
+   PASS  power        12 of 12 items passed, 1522 s
+           note: each amx_slice counts with the 38.28 mW of its own run
+   FAIL  ir           0 of 2 items passed, 2282 s
+           fail drop/VDD: 4.0681 % (at most 2.4), 28.5 mV at place11901 (244.458, 149.31)
+           fail drop/VSS: 7.6741 % (at most 2.4), 53.7 mV at clk_leaf_3 (253.854, 149.58)
+   PASS  rtl          7 of 7 items passed, 2571 s
+   PASS  gatesim      24 of 24 items passed, 2936 s
+   PASS  routing      6 of 6 items passed, 4645 s
+   PASS  exceptions   3 of 3 items passed, 5531 s
+   FAIL  clocks       10 of 13 items passed, 5532 s
+           fail port_skew/func/SS/fab_clk: 0.06109 ns (at most 0.05); 2 of 480 port registers over
+           fail slew/func/TT: 175.78 ps (at most 60), u_column[1].u_port/wr_ptr[0]$_SDFF_PP0_/CLK; 28 of 11618 pins over
+           fail slew/shift/TT: 175.78 ps (at most 60); 28 of 11618 pins over
+   PASS  constrained  19 of 19 items passed, 5533 s
+   PASS  sdc          32 of 32 items passed, 5536 s
+   PASS  mutants      2 of 2 items passed, 6875 s
+   PASS  drc          3 of 3 items passed, 8286 s
+           note: the deck ran on 244 of the die's 1218 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail bench_commands_per_cycle: 6.394 (at least 6.4)
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 394.02, recorded as 87.764 (within 1.76)
+   SIGNOFF FAIL amx_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
 
-The second try (-j 3, from 22:43) was stopped at 23:19 UTC after 9 judged checks, all passed
-(lock, size, design, structure, placement, crossings, equiv, grid, lvs), so that the whole target's
-timing audits could finish inside the session. Under the release bars nothing may be open, so the
-top's release run fails while the items above are open; its output for release 1.0 is the part
-above.
+Every open item of signoff/pending at release fails here, and rtl and levels pass, as they did when
+run again alone (below). The record failure is the release run's own power figure, taken with the
+slices at 0 W; it stays until the top's figures are recorded again.
 
 rtl and levels, run again alone
 -------------------------------

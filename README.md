@@ -100,12 +100,16 @@ Open, each with its figure in signoff/pending:
   Routed and extracted, before the ECO, fab_clk reaches the hierarchy's registers at 561.6 to
   697.3 ps at SS (135.8 ps; flat-timing-4, 628.9 to 867.6 ps on top-route-3).
 - shift mode at the top. On top-route-5's routed database before any ECO, shift hold misses by
-  -133.4 / -73.9 / -31.7 ps at SS / TT / FF (85 to 128 endpoints, reg_addr into the register
-  bridge's request registers), against -619.5 ps on top-route-3; the flow mode alone does not time
-  these paths. The top's ECO times and repairs func and shift at every corner
-  (flow/scripts/top_modes.tcl): in its first whole run it placed 1,708 hold buffers for both modes,
-  but its routing did not finish (next item). Shift hold inside the slices in flat timing
-  (-262.0 ps, flat-timing-3) has not been timed again on top-route-5.
+  -133.4 / -73.9 / -31.7 ps at SS / TT / FF (85 to 128 endpoints at the register bridge), against
+  -619.5 ps on top-route-3. The cause was the reference: every functional port counted its shift
+  budget from the mean scan_clk arrival over all registers, while the register port's registers
+  are clocked about 180 ps later. From 0a1f042 shift mode gives each domain a generated scan clock
+  at its clock mux, and each port group and scan port counts from its own domain; the 34 cfg_clk
+  D pins that the fabric feeds carry a hold exception with its proof (a scan flop stores SI alone
+  while test_se is 1). On the same database this reads +0.04 ps at SS in the sign-off's view, and
+  0.0 ps at SS and -13.2 ps (24 endpoints) at FF in the ECO's view, once each corner's shift scene
+  has a mode of its own (shift-domains-1). Not yet signed off on a routed top. Shift hold inside the
+  slices in flat timing is open too (flat-timing-4 and -5).
 - the top's ECO. Its repairs ran (repair_design with margins, 2,284 threshold swaps taking setup
   from -218.0 to -171.3 ps on the edited nets' global routes, 1,708 hold buffers in both modes), but
   its detailed routing does not converge. In top-route-5 the incremental global route took the wires
@@ -119,12 +123,15 @@ Open, each with its figure in signoff/pending:
   and a constraint change rebuilds the top from its floorplan.
 - the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
   at 48.0 fF), before the ECO (top-route-5)
-- the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0; 4.07% / 7.67% in top-route-5's run).
-  With the FIFOs upright on their M5 straps the worst points left the FIFOs (8.50% / 6.17% there on
-  top-route-3) and lie in the hub at y 149 um, x 244 to 254 um, the VSS one at a clock leaf buffer;
-  in the sign-off's voltage maps the drop sits in the hub's lowest rows (y 140 to 160 um, above
-  the slice row), while every 40 x 20 um box outside that band reads at most 14 mV on VDD and 17 mV
-  on VSS; why that band drops more on the same strap pitch was not settled
+- the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0,
+  with the slices counted at 0 W because the slice's folder was being emptied when the top read it;
+  4.07% / 7.67% with the slices' power). The cause is four supply rails beside the slice row, the
+  first above and the last below it, which met M5 only in the channels between slices (18 stacks,
+  70.8 um apart, instead of 107), because the taps' one-row halo left a row where the slice grid's
+  0.54 um halo had cut the M5 straps back. With the stacks added to a copy of the database, the
+  sign-off's own drop scripts read 2.05% / 1.71%. From 6cb2a85 the rows stop three rows from a
+  macro's north and south edges, so no cell sits on those rails (ir-band-1); not yet read on a
+  routed top.
 - the top's hold buffers, 10.03% against 8% on top-route-5 before any ECO (all 16,741 from the tree
   stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs hold 59.1% of the
   area. Stitching the top's chains again in clock-leaf order after the tree (top-cts-9) took the
@@ -166,12 +173,11 @@ sign-off runs; runs/release-1.0.rst):
   amx_top SIGNOFF FAIL (22 checks passed; open as listed: slack, electrical, ir, clocks, goals;
   failed: rtl and levels, above; 11,526 s for the whole target)
 - `signoff run signoff/amx_slice.toml --release`: SIGNOFF PASS (29 checks, 5,236 s)
-- `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release`: not finished. Its first
-  try, beside the two whole runs, was stopped by a memory guard at 2 GB free after 15 judged checks
-  (13 passed; slack and electrical failed, as their open items must under the release bars); the
-  second was stopped after 9 judged checks, all passed, so that the whole run could finish inside
-  the session. A release run of
-  the top cannot pass while anything is open.
+- `signoff run signoff/amx_top.toml -D top_run=amx_top_preeco --release`: SIGNOFF FAIL (24 checks
+  passed, 8,308 s, from the same clean clone after two earlier tries were stopped). It fails the
+  open items (slack, electrical, ir, clocks, goals) and record, whose power figure was written by
+  the whole target's run with the slices counted at 0 W (87.764 mW, where this run reads
+  394.02 mW). rtl and levels pass. A release run of the top cannot pass while anything is open.
 
 ## Layout of the repository
 
