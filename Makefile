@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: bench mutants model early-slice early-top ci signoff
+.PHONY: bench mutants model early-slice early-slice-views early-top ci signoff
 
 # bench on the RTL, with the lock and design checks
 bench:
@@ -26,10 +26,22 @@ include flow/handoff.mk
 early-slice: flow-ci
 	$(SIGNOFF) run signoff/amx_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(BUILD)/signoff/early-slice
 
-# the top's netlist as openroad reads it, with the slice's parameters stripped at the floorplan
-early-top: place-slice
+# The top's netlist as openroad reads it, with the slice's parameters stripped at
+# the floorplan. The slice is placed here, not routed, so the top reads timing
+# views of the placed slice, one for each corner: without views the slice has no
+# arcs, and the shift mode cannot tell the scan clock of a chain that ends in it.
+EARLY_VIEWS = $(BUILD)/checks/early-views
+EARLY_SLICE_LIB = $(foreach corner,slow typical fast,-D slice_lib_$(corner)=$(EARLY_VIEWS)/amx_slice_$(corner).lib)
+early-slice-views: place-slice
+	for corner in slow typical fast; do \
+	  $(ORFS_MAKE) DESIGN_CONFIG=flow/amx_slice/config.mk WORK_HOME=$(SLICE_RUN) VIEW_CORNER=$$corner \
+	    EARLY_VIEWS=$(abspath $(EARLY_VIEWS)) NUM_CORES=4 run RUN_SCRIPT=flow/scripts/slice_placed_view.tcl \
+	    RUN_LOG_NAME_STEM=placed_view_$$corner || exit 1; \
+	done
+early-top: early-slice-views
 	$(TOP_FLOW) floorplan "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
-	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys_linked.v -j 4 --out $(BUILD)/signoff/early-top
+	$(SIGNOFF) run signoff/amx_top.toml --early $(TOP_RESULTS)/1_2_yosys_linked.v $(EARLY_SLICE_LIB) -j 4 \
+	  --out $(BUILD)/signoff/early-top
 
 # the test command: bench with mutants, the slice placed and checked, both levels' constraints,
 # and the four-state simulation of both synthesized netlists

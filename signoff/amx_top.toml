@@ -9,6 +9,11 @@ patience = 6
 # routed database before its ECO (make final-top-preeco)
 [vars]
 top_run = "amx_top"
+# the slice's routed timing views; the early check of CI, which places the
+# slice but does not route it, points them at views of the placed slice
+slice_lib_slow = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_slow.lib"
+slice_lib_typical = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_typical.lib"
+slice_lib_fast = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_fast.lib"
 
 [files]
 synth = "build/flow/$top_run/results/asap7/amx_top/base/1_2_yosys_linked.v"
@@ -27,7 +32,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "amx_slice"
 lef = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice.lef"
 gds = "build/flow/amx_slice/results/asap7/amx_slice/base/6_final.gds"
-lib = { slow = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_slow.lib", typical = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_typical.lib", fast = "build/flow/amx_slice/results/asap7/amx_slice/base/amx_slice_fast.lib" }
+lib = { slow = "$slice_lib_slow", typical = "$slice_lib_typical", fast = "$slice_lib_fast" }
 
 [[mode]]
 name = "func"
