@@ -1,0 +1,69 @@
+top-route-7: the top rebuilt with its shift constraints by domain, the rows clear of the starved rails and the chains in leaf order
+====================================================================================================================================
+
+Flow: ``python3 flow/run_stages.py amx_top detail_route`` from synthesis, in a worktree of 2bc7a41
+whose build/ links to the machine's build folder, eight threads to global route and fourteen for
+detailed routing (restarted at that stage boundary). Stage times: synthesis 268 s, floorplan 24 s,
+grid 408 s, scan swap 27 s, global placement 1,660 s, stitch 146 s, detailed placement 645 s, tree
+2,404 s, global route 1,268 s. Against top-route-5 (same RTL and slice views) three things changed:
+
+* the constraints (0a1f042, 97ceb9d): the flow mode gives test_se no budget, and shift mode times
+  each domain on its own scan clock (shift-domains-1);
+* the rows stop three rows from a macro's north and south edges (6cb2a85, ir-band-1), which takes
+  39,712 sites (1.2%) from placement;
+* the tree stage stitches the top's chains again leaf by leaf and then repairs slew and
+  capacitance (2bc7a41), as top-cts-9 tried without the repair.
+
+Tree stage::
+
+   [INFO FLW-0092] 11618 scan flops re-stitched leaf by leaf, leaf changes along the chains 9286 to 3411
+   [INFO RSZ-0038] Inserted 57 buffers in 29 nets.
+   hold round 0: 2856 endpoints under 10.0 ps, 2856 given 8676 buffers of BUFx2_ASAP7_75t_R, 0 limited by setup, 0 ports left
+   hold round 1: 59 endpoints under 10.0 ps, 59 given 59 buffers of BUFx2_ASAP7_75t_R, 0 limited by setup, 0 ports left
+
+The repair after the re-stitch resized 17 cells and put 57 buffers on 29 nets, and the tree stage's
+setup came out where it was without the re-stitch (-62.8 ps against -63.6 ps), where top-cts-9 lost
+66 ps to one long hop. The scan hops grew from 22.7 to 49.3 mm of Manhattan length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-5
+     - top-route-7
+   * - hold buffers after the tree stage
+     - 16,741, 1,220.4 um2, 9.73% (counted by name)
+     - 8,735, 636.8 um2, 5.33%
+   * - setup after the tree's repair, SS
+     - -63.6 ps (163)
+     - -62.8 ps (187)
+   * - fab_clk across the hierarchy at the tree stage, SS
+     - 561.8 to 652.7 ps (90.8 ps)
+     - 562.1 to 650.7 ps (88.6 ps)
+   * - global-route overflow
+     - 0
+     - 0
+   * - top registers on global routes, SS
+     - 603.0 to 724.5 ps (121.5 ps)
+     - 606.6 to 704.2 ps (97.6 ps)
+   * - slices' fab_clk pins on global routes, SS
+     - 391.8 to 407.5 ps
+     - 395.2 to 414.0 ps
+   * - setup on global routes, SS
+     - -144.2 ps (421)
+     - -144.5 ps (413)
+   * - hold on global routes, SS / FF
+     - +2.4 / -32.1 ps (9)
+     - +4.6 / -18.3 ps (30)
+   * - hold buffers on global routes
+     - 10.03% of 12,171.4 um2
+     - 5.51% of 11,547.4 um2
+
+The hold buffers fall by 48% and stay under the 8% limit through global route, with setup where it
+was. The worst setup path still starts in the hub's window registers
+(u_hub/g_window[7].u_window/g_entry[3].pc_stored[1], -144.5 ps), the spread of the class 1 item.
+
+Not done yet: detailed routing (started at 05:38 UTC with fourteen threads), the ECO, the final
+stage, sign-off, the drop on the new rows, views, flat timing and scan shift. make scan-shift must
+read this top from the tree stage on (SCAN_STAGE=4_cts or 6_final), since the placed database holds
+the chains in their first order.

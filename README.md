@@ -23,6 +23,11 @@ RTL changed for throughput and two review findings (the specification, section R
 into a read bucket full of other addresses goes without a table entry, the slice's unused merged
 acknowledge bit is gone, and generations restart at 0 on a link reset.
 
+Since the release, the top's constraints, rows and tree stage have changed for shift mode, the
+static-drop band and the hold buffers (0a1f042 to 2bc7a41; runs shift-domains-1, ir-band-1 and
+top-route-7), and the top is being rebuilt with them. Its figures below are still those of
+release 1.0 unless a row names top-route-7, whose routing has not finished.
+
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
 
@@ -119,8 +124,10 @@ Open, each with its figure in signoff/pending:
   four iterations, mostly shorts on M2. 933 of the ECO's 2,052 new or moved cells sit in one
   40 x 20 um box at the register bridge, which then holds 1,483 hold buffers chained into the SE
   and D pins of 85 of its scan flops: the flow mode's repair from test_se, which neither signed-off
-  mode times, and the shift-mode hold from reg_addr. The fix is in the constraints (top-route-6),
-  and a constraint change rebuilds the top from its floorplan.
+  mode times, and the shift-mode hold from reg_addr. Both causes are fixed in the constraints
+  (0a1f042: the flow mode gives test_se no budget, and shift mode times each domain on its own scan
+  clock), and the top is rebuilt with them from synthesis (top-route-7, detailed routing under
+  way); its ECO has not run yet.
 - the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
   at 48.0 fF), before the ECO (top-route-5)
 - the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0,
@@ -133,10 +140,12 @@ Open, each with its figure in signoff/pending:
   macro's north and south edges, so no cell sits on those rails (ir-band-1); not yet read on a
   routed top.
 - the top's hold buffers, 10.03% against 8% on top-route-5 before any ECO (all 16,741 from the tree
-  stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs hold 59.1% of the
-  area. Stitching the top's chains again in clock-leaf order after the tree (top-cts-9) took the
-  tree stage to 5.56%, but a long new hop loaded a flop's QN and cost setup (-129.4 against
-  -63.6 ps), so the flow does not re-stitch until hop length is bounded
+  stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs held 59.1% of the
+  area, because the chains are stitched before the tree and neighbours hang on different leaves.
+  From 2bc7a41 the tree stage stitches each top chain again leaf by leaf and repairs slew and
+  capacitance right after, which removes the setup cost that top-cts-9 saw. The top rebuilt with it
+  (top-route-7) holds 8,735 hold buffers, 5.51% on global routes, with setup at -144.5 ps against
+  -144.2 ps; its detailed routing and ECO are still to come
 - the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
