@@ -426,4 +426,5 @@ layers), slice-route-4.png (the slice on its new power grid), slice-route-5.png 
 changed RTL), slice-route-6.png (the slice on its frozen outline), top-cts-7.png (the placed top with its
 port FIFOs on their side), top-cts-8.png (the top's tree database), top-route-5.png (the tree
 database with the port FIFOs upright under their routing channels), top-route-5-routed.png (the
-routed top of top-route-5 before its ECO, wires on M2 to M7).
+routed top of top-route-5 before its ECO, wires on M2 to M7), top-route-7.png (the tree database of
+the rebuilt top).

@@ -63,6 +63,9 @@ The hold buffers fall by 48% and stay under the 8% limit through global route, w
 was. The worst setup path still starts in the hub's window registers
 (u_hub/g_window[7].u_window/g_entry[3].pc_stored[1], -144.5 ps), the spread of the class 1 item.
 
+Picture: runs/top-route-7.png, the tree stage's database (cells in green, the slices hatched),
+made by flow/layout_image.py from 4_cts.def.
+
 Not done yet: detailed routing (started at 05:38 UTC with fourteen threads), the ECO, the final
 stage, sign-off, the drop on the new rows, views, flat timing and scan shift. make scan-shift must
 read this top from the tree stage on (SCAN_STAGE=4_cts or 6_final), since the placed database holds
