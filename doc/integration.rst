@@ -84,9 +84,13 @@ chip's own drop to the bump pads is outside it.
      - Run
    * - amx_top
      - 2.4%
-     - 4.07% / 7.67% (missed), in the hub; 8.50% / 6.17% at the port FIFOs on top-route-3. The
-       committed grid solves to 1.91% / 1.42% with the macros' currents alone.
-     - top-route-5 (before its ECO), top-route-3, power-grid-1
+     - 4.07% / 7.67% (missed), on the first rails above the slice row, which met M5 only in the
+       channels; 2.05% / 1.71% with those rails stacked to M5 in an edited copy. The top's rows
+       now keep clear of those rails, not yet measured on a routed top. 8.50% / 6.17% at the port
+       FIFOs on top-route-3. The committed grid solves to 1.91% / 1.42% with the macros' currents
+       alone.
+     - top-route-5 (before its ECO, release 1.0's --release run), ir-band-1, top-route-3,
+       power-grid-1
    * - amx_slice
      - 0.6%
      - 0.558% / 0.535%
