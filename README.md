@@ -156,6 +156,11 @@ Open, each with its figure in signoff/pending:
 - the no-entry read rule departs from the statement of work's wording that a lookup merges repeated
   reads and inserts the entry (design review F11); no data is wrong
 - drc samples 244 of the top's 1,218 windows and 36 of the slice's 105
+- the top's shift constraints need timing views of the slice. With the slice as a black box (no
+  Liberty), the scan output of a chain that ends in a slice cannot be traced to its scan clock and
+  the SDC stops with an error, as CI's early check did at 2bc7a41. CI now gives that check views of
+  the placed slice (make early-slice-views). Changing the SDC to take a slice without views would
+  rebuild the top, so it waits for the top's next constraint change
 - two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
   8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
   tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
