@@ -66,7 +66,24 @@ was. The worst setup path still starts in the hub's window registers
 Picture: runs/top-route-7.png, the tree stage's database (cells in green, the slices hatched),
 made by flow/layout_image.py from 4_cts.def.
 
-Not done yet: detailed routing (started at 05:38 UTC with fourteen threads), the ECO, the final
-stage, sign-off, the drop on the new rows, views, flat timing and scan shift. make scan-shift must
-read this top from the tree stage on (SCAN_STAGE=4_cts or 6_final), since the placed database holds
-the chains in their first order.
+Detailed routing (fourteen threads, 7,104 s) converged to zero violations at its ninth iteration,
+against top-route-5's 41,530 / 10,645 / 9,363 / 461 / 46 / 2 / 2 / 0::
+
+   iteration    0       1       2      3     4    5    6    7    8
+   violations   44,603  12,255  11,026 862   165  15   11   11   0
+
+and no net breaks the antenna rule. The stage's own extraction and report (5_2_route_slack.rpt and
+5_2_route_cells.rpt, flow mode), against top-route-5's routed database::
+
+   top-route-7   slow setup -222.0 ps (966)   slow hold -15.2 ps (5)   fast hold -22.5 ps (63)   hold buffers 8,735, 5.51%
+   top-route-5   slow setup -211.8 ps (771)   slow hold   0.0 ps (0)   fast hold -31.5 ps (40)   hold buffers 16,741, 10.03%
+
+Setup on the extracted routes reads 10.2 ps worse than top-route-5's, on more endpoints. The
+picture runs/top-route-7-routed.png shows the routed database, wires on M2 to M7 (from a DEF
+written out of 5_2_route.odb).
+
+Not done yet: the ECO (which times func and shift at both corners and repairs slew, setup and hold),
+the final stage, sign-off, the drop on the new rows, views, flat timing and scan shift. make
+scan-shift must read this top from the tree stage on (SCAN_STAGE=4_cts or 6_final), since the placed
+database holds the chains in their first order. The results folder still holds the unrouted ECO
+database of top-route-6 (5_3_eco_unrouted.odb), which the next ECO writes over.

@@ -25,8 +25,8 @@ acknowledge bit is gone, and generations restart at 0 on a link reset.
 
 Since the release, the top's constraints, rows and tree stage have changed for shift mode, the
 static-drop band and the hold buffers (0a1f042 to 2bc7a41; runs shift-domains-1, ir-band-1 and
-top-route-7), and the top is being rebuilt with them. Its figures below are still those of
-release 1.0 unless a row names top-route-7, whose routing has not finished.
+top-route-7), and the top is rebuilt with them and routed, before its ECO. Its figures below
+are still those of release 1.0 unless a row names top-route-7.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -61,12 +61,12 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
 | fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 561.6 to 697.3 ps, 135.8 ps over the registers, routed before the ECO (missed; 453.9 to 555.9 ps, 102.0 ps at TT and 396.9 to 478.8 ps, 81.8 ps at FF, flat-timing-5); 536.4 to 703.6 ps to every sink with the SRAM clock pins (views-2); 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | flat-timing-4, views-2, flat-timing-3, top-route-5 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); the tree stage alone adds 5.56% at the top with its chains in clock-leaf order (top-cts-9, not in the flow) | hold-buffers, top-route-5, top-cts-9 |
+| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); 5.51% (8,735) on the rebuilt top, routed before its ECO, with its chains in clock-leaf order | hold-buffers, top-route-5, top-route-7 |
 | SLVT share | 32% of cells | slice 19.8%, top 17.9% | slice-route-6, metrics-4 (top-route-5 before the ECO) |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-4 |
 | Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-5, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
+| Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -222.0 ps (966) on the rebuilt top before its ECO (top-route-7, the flow's extraction); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
 | Top hold, extracted, SS / TT / FF | met | before the ECO: func met / -7.5 / -31.5 ps (2 and 40 endpoints); shift -133.4 / -73.9 / -31.7 ps (85 / 87 / 128 endpoints, reg_addr into the register bridge) (missed) | top-route-5 |
 | Top slew and capacitance | Liberty limits | before the ECO: 144 pins over 320 ps at SS (worst 423.1 ps, crossbar), 1 at TT and FF; 1 crossbar output at 48.0 fF against 46.08 (missed) | top-route-5 |
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 61.1 ps at SS (2 of 480 over), 175.8 ps at TT on 28 of 11,618 clock pins (missed); 151.2 ps, 224.2 ps on 201 pins on top-route-3 | release-1.0, top-route-3 |
@@ -126,8 +126,8 @@ Open, each with its figure in signoff/pending:
   and D pins of 85 of its scan flops: the flow mode's repair from test_se, which neither signed-off
   mode times, and the shift-mode hold from reg_addr. Both causes are fixed in the constraints
   (0a1f042: the flow mode gives test_se no budget, and shift mode times each domain on its own scan
-  clock), and the top is rebuilt with them from synthesis (top-route-7, detailed routing under
-  way); its ECO has not run yet.
+  clock), and the top is rebuilt with them from synthesis (top-route-7, routed with zero router
+  violations in nine iterations); its ECO has not run yet.
 - the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
   at 48.0 fF), before the ECO (top-route-5)
 - the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0,
@@ -144,8 +144,9 @@ Open, each with its figure in signoff/pending:
   area, because the chains are stitched before the tree and neighbours hang on different leaves.
   From 2bc7a41 the tree stage stitches each top chain again leaf by leaf and repairs slew and
   capacitance right after, which removes the setup cost that top-cts-9 saw. The top rebuilt with it
-  (top-route-7) holds 8,735 hold buffers, 5.51% on global routes, with setup at -144.5 ps against
-  -144.2 ps; its detailed routing and ECO are still to come
+  (top-route-7) holds 8,735 hold buffers, 5.51%, on global routes and after detailed routing (zero
+  router violations), with setup at -144.5 ps on global routes (-144.2 ps before) and -222.0 ps
+  extracted (-211.8 ps before); its ECO is still to come
 - the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
