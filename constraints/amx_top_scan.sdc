@@ -27,7 +27,14 @@ proc clock_pin_domain {pin} {
         set driver $other
       }
     }
+    # Timed flat, a slice's tree starts at its own port, and the walk goes on
+    # outside the slice from the block pin of that port.
     if {![llength $driver]} {
+      set block_pin [get_pins -quiet [get_full_name [get_nets -quiet -of_objects $pin]]]
+      if {[llength $block_pin] && [get_property $block_pin direction] eq "input"} {
+        set pin $block_pin
+        continue
+      }
       error "clock pin $start: no clock mux on the way back from [get_full_name $pin]"
     }
     if {[info exists ::scan_domain_clock([get_full_name $driver])]} {
