@@ -18,16 +18,16 @@ amx_slice,wire_length_um,155139
 amx_top,bench_ack_latency_cycles,12
 amx_top,bench_commands_per_cycle,6.394
 amx_top,bench_random_commands_per_cycle,5.4633
-amx_top,cell_area_um2,12171.4
+amx_top,cell_area_um2,11547.4
 amx_top,core_area_um2,119544
 amx_top,die_area_um2,120392
-amx_top,excepted_endpoints,528
-amx_top,exceptions,14
-amx_top,hold_slack_ns,-0.13342
+amx_top,excepted_endpoints,562
+amx_top,exceptions,15
+amx_top,hold_slack_ns,-0.022498
 amx_top,max_delays_ns,1.6
 amx_top,period_ns,1
-amx_top,power_mw,87.7637
-amx_top,setup_slack_ns,-0.211827
+amx_top,power_mw,393.282
+amx_top,setup_slack_ns,-0.221955
 amx_top,synth_cells,62894
-amx_top,timed_endpoints,51272
-amx_top,wire_length_um,892987
+amx_top,timed_endpoints,51210
+amx_top,wire_length_um,898768
