@@ -305,10 +305,13 @@ reason. Each fix is in the specification unless its row says it is open.
        domain its own scan clock, and every port group and scan port counts its budget from its own
        domain's registers. The fabric's answer registers still reach cfg_clk registers' D pins
        about 220 ps early, and those 34 D pins carry a hold exception, since a scan flop stores SI
-       alone while test_se is 1. The ECO times each corner's shift scene in a mode of its own. Open
-       until a routed top is signed off in shift.
+       alone while test_se is 1. The ECO times each corner's shift scene in a mode of its own. On the
+       routed top of top-route-7 shift hold misses by -15.2 / -13.3 / -22.5 ps at SS / TT / FF, on
+       the same scan hops as the functional mode, against -133.4 ps before. Open inside the slices
+       in flat timing (fab_clk to pc_clk D pins).
      - runs: top-route-3 and flat-timing-3 (the misses), top-cts-5 (the legs on placement
-       parasitics), shift-domains-1 (the domain clocks on top-route-5's routed database)
+       parasitics), shift-domains-1 (the domain clocks on top-route-5's routed database),
+       top-route-7 (the sign-off), flat-timing-6
    * - C3
      - The scan_clk port drives the eight pc_clk muxes along the slice row unbuffered, 1.065 ns of
        slew, and neither the tree stage nor repair_design touches a clock net.
@@ -341,16 +344,20 @@ reason. Each fix is in the specification unless its row says it is open.
        again when it ends, to every net whose pins, places and cell footprints are unchanged
        (flow/scripts/top_eco_wires.tcl); threshold swaps keep their wires. The earlier guess, that
        the ECO's own rip-up of swapped cells' nets was the cause, was wrong. The slice's ECO still
-       routes the whole slice again, which converges there.
-     - runs: top-route-5 (the stopped ECO), top-route-6 (the diagnosis and the ECO with kept wires)
+       routes the whole slice again, which converges there. Open: with the wires kept the router's
+       first pass still reroutes far more than the edited nets (34,002 violations after it in
+       top-route-7, 729 nets edited); every net still gets a guide from the incremental global
+       route, and whether that is the cause was not read.
+     - runs: top-route-5 (the stopped ECO), top-route-6 (the diagnosis and the ECO with kept wires),
+       top-route-7 (the ECO stopped in its second iteration)
    * - C7
      - The top's static drop sat on the first supply rails above and the last below the slice row,
        which met M5 only in the channels between slices (18 stacks, 70.8 um apart), since the taps'
        one-row halo left a row where the slice grid's 0.54 um halo had cut the M5 straps back.
      - high
      - Rows stop three rows from a macro's north and south edges, so no cell sits on those rails.
-       Open until the drop is read on a routed database.
-     - run: ir-band-1
+       The routed top of top-route-7 reads 2.05% on VDD and 1.71% on VSS in sign-off.
+     - runs: ir-band-1 (the cause), top-route-7 (the sign-off)
    * - D1
      - In shift mode the fab_clk and pc_clk flops of a slice share scan_clk, and the functional D
        paths between them may fail hold.

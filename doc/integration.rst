@@ -84,13 +84,12 @@ chip's own drop to the bump pads is outside it.
      - Run
    * - amx_top
      - 2.4%
-     - 4.07% / 7.67% (missed), on the first rails above the slice row, which met M5 only in the
-       channels; 2.05% / 1.71% with those rails stacked to M5 in an edited copy. The top's rows
-       now keep clear of those rails, not yet measured on a routed top. 8.50% / 6.17% at the port
-       FIFOs on top-route-3. The committed grid solves to 1.91% / 1.42% with the macros' currents
-       alone.
-     - top-route-5 (before its ECO, release 1.0's --release run), ir-band-1, top-route-3,
-       power-grid-1
+     - 2.05% / 1.71% on the rebuilt top, whose rows keep clear of the first rails above and below
+       the slice row. Release 1.0's top read 4.07% / 7.67% (missed) on those rails, which met M5
+       only in the channels. 8.50% / 6.17% at the port FIFOs on top-route-3. The committed grid
+       solves to 1.91% / 1.42% with the macros' currents alone.
+     - top-route-7 (sign-off before its ECO), top-route-5 (release 1.0's --release run),
+       ir-band-1, top-route-3, power-grid-1
    * - amx_slice
      - 0.6%
      - 0.558% / 0.535%
@@ -184,7 +183,8 @@ to 46 ps, so clock planning must use the figures below.
      - 664.8 / 521.4 / 442.8
 
 Against the statement of work's 600 ps of insertion and 100 ps of skew across the hierarchy, the
-block misses both: 703.6 ps and 167.2 ps at SS (views-2; 915.4 ps and 311.2 ps on top-route-3). Sign-off also reads a 151.2 ps spread of fab_clk over
+block misses both: 703.6 ps and 167.2 ps at SS (views-2; 688.2 ps and 158.0 ps on the rebuilt top
+of top-route-7, views-3; 915.4 ps and 311.2 ps on top-route-3). Sign-off also reads a 151.2 ps spread of fab_clk over
 the port registers at SS (top-route-3), and the listed open items of the README give the cause.
 
 The port budgets below count from the mean clock arrival at the top's own registers, given in the
@@ -351,9 +351,11 @@ To shift, test_mode is set to 1 while the resets are asserted, so that every clo
 scan_clk, and test_se is then held at 1, which also opens every clock gate. The chains shift on the
 rising edge of scan_clk at up to 100 MHz with the 3.0 ns port budgets above. The longest chain takes
 1,648 cycles to load. Every chain shifts in simulation of the routed netlists of both levels (run:
-scan-shift-6, on slice-route-6 and top-route-5 before its ECO). Shift-mode hold is still missed
+scan-shift-6, on slice-route-6 and top-route-5 before its ECO; scan-shift-7 on the rebuilt top of
+top-route-7, whose chains are stitched again in clock-leaf order). Shift-mode hold is still missed
 (-133.4 ps at SS at the top and -168.7 ps across the hierarchy timed flat, top-route-5 before its
-ECO), so the block's shift timing is not signed off. The capture mode is not a signed-off mode, and patterns must mask
+ECO; -15.2 ps at the top and -88.8 ps flat, inside the slices, on top-route-7), so the block's shift
+timing is not signed off. The capture mode is not a signed-off mode, and patterns must mask
 captures across clock domains, as the register port's crossing.
 
 Hand-off views

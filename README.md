@@ -8,25 +8,21 @@ reads and overlapping writes, and sends it over a 72-bit credit link on its own 
 command is acknowledged to its port in order. The block has two levels: the top (amx_top, with eight
 32x46 SRAM FIFOs) and one hardened slice (amx_slice) placed eight times.
 
-<img src="runs/top-route-5-routed.png" alt="The routed top (top-route-5), wires on M2 to M7" width="720">
+<img src="runs/top-route-7-routed.png" alt="The routed top (top-route-7), wires on M2 to M7" width="720">
 
-The design is **not signed off**. Release 1.0 (tag v1.0) hands off the routed top of top-route-5
-before its ECO with the routed slice of slice-route-6; the release section below gives its sign-off
-verdicts and what stays open. The slice, built from the changed RTL on its frozen outline, passes
-its whole sign-off. The top is routed with zero router violations, but its sign-off fails: setup
--211.8 ps at SS, hold in both modes, slew and capacitance, static drop and throughput are open. Its
-ECO, which repairs both modes at both corners, did not finish detailed routing: in top-route-5 its
-incremental global route took the wires off every net, and with the wires kept (top-route-6) the
-router still stalled at 3,239 violations after four iterations, where 1,483 hold buffers of the
-tree stage and the ECO crowd a 40 x 20 um box at the register bridge. After the freeze the slice's
-RTL changed for throughput and two review findings (the specification, section RTL freeze): a read
-into a read bucket full of other addresses goes without a table entry, the slice's unused merged
-acknowledge bit is gone, and generations restart at 0 on a link reset.
-
-Since the release, the top's constraints, rows and tree stage have changed for shift mode, the
-static-drop band and the hold buffers (0a1f042 to 2bc7a41; runs shift-domains-1, ir-band-1 and
-top-route-7), and the top is rebuilt with them and routed, before its ECO. Its figures below
-are still those of release 1.0 unless a row names top-route-7.
+The design is **not signed off**. The slice, built from the changed RTL on its frozen outline,
+passes its whole sign-off (slice-route-6). The top, rebuilt with its shift constraints by domain,
+its rows clear of the starved rails and its chains stitched again in clock-leaf order, is routed
+with zero router violations (top-route-7), and its sign-off on that routed database before any ECO
+fails on setup (-222.0 ps at SS), hold (-22.5 ps at FF), slew and capacitance, the port registers'
+clock spread and clock slew, and throughput. Its static drop (2.05% / 1.71%) and its hold buffers
+(5.51%) now meet their limits. The top's ECO, which repairs both modes at both corners on the
+extraction, has not finished its detailed routing on any top (top-route-5 to top-route-7). Release
+1.0 (tag v1.0) hands off the earlier routed top of top-route-5 before its ECO; the release section
+below gives its verdicts. After the freeze the slice's RTL changed for throughput and two review
+findings (the specification, section RTL freeze): a read into a read bucket full of other
+addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
+generations restart at 0 on a link reset.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -34,16 +30,16 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 ## Targets and results
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
-runs/index.rst. The top's routed figures come from top-route-5 (floorplan to tree stage at 30fa76c,
-global route at 7c85b51, the same stages' files again at 1874790), its routed database before any
-ECO (build/flow/amx_top_preeco), and the release run on it (release-1.0: `make -j2 -O signoff
-SIGNOFF_FLAGS="--record -j 5"` from a clean checkout of 255bd4c); the top's timing, slew and
-drop rows read the same in the release run as in the run at 1874790's files unless the row says
-otherwise. views-2, hold-buffers, metrics-4, scan-shift-6 and flat-timing-4/-5 are on the same
-database; rows that name top-route-3 (frozen RTL, after its ECO) or a global-route figure say so.
-The slice's figures come from slice-route-6 (2889736, changed RTL), SIGNOFF PASS in the release
-run. The rows are judged against
-the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
+runs/index.rst. The top's routed figures come from top-route-7 (every stage with the flow files of
+2bc7a41), its routed database before any ECO (build/flow/amx_top_preeco, `make route-top-preeco`)
+and its sign-off with the files of d73f4d2 (`signoff run signoff/amx_top.toml -D
+top_run=amx_top_preeco -j 12 --record`, 6,272 s, which wrote runs/signoff.csv). hold-buffers,
+metrics-5, scan-shift-7, views-3 and flat-timing-6 are on the same database; flat-timing-6 reads
+the shift constraints of cd09c4e, whose only change finds a slice's clock pins when the
+hierarchy is timed flat. Rows that name top-route-5 (release 1.0) or top-route-3 (frozen RTL) say
+so. The slice's figures come from slice-route-6 (2889736, changed RTL), SIGNOFF PASS in the
+release run. The rows are judged against the current locked limits (top cells 120,000, static
+drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,21 +56,21 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 561.6 to 697.3 ps, 135.8 ps over the registers, routed before the ECO (missed; 453.9 to 555.9 ps, 102.0 ps at TT and 396.9 to 478.8 ps, 81.8 ps at FF, flat-timing-5); 536.4 to 703.6 ps to every sink with the SRAM clock pins (views-2); 628.9 to 867.6 ps on top-route-3; 561.8 to 652.7 ps, 90.8 ps at the tree stage | flat-timing-4, views-2, flat-timing-3, top-route-5 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 10.03% routed before the ECO (16,741 buffers, missed; 16.33% after top-route-3's ECO); 5.51% (8,735) on the rebuilt top, routed before its ECO, with its chains in clock-leaf order | hold-buffers, top-route-5, top-route-7 |
-| SLVT share | 32% of cells | slice 19.8%, top 17.9% | slice-route-6, metrics-4 (top-route-5 before the ECO) |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 555.1 to 690.8 ps, 135.6 ps over the registers, routed before any ECO (missed; 447.7 to 548.5 ps, 100.8 ps at TT and 390.9 to 475.2 ps, 84.3 ps at FF); 530.2 to 688.2 ps to every sink with the SRAM clock pins (views-3); 561.6 to 697.3 ps on top-route-5; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7) | flat-timing-6, views-3, flat-timing-4 |
+| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 5.51% (8,735 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, top-route-7 |
+| SLVT share | 32% of cells | slice 19.8%, top 19.8% | slice-route-6, metrics-5 |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
-| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-4 |
-| Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-5, top-route-1, top-cts-5 |
-| Top setup, extracted, SS | met | -211.8 ps, 771 endpoints before the ECO (missed); -222.0 ps (966) on the rebuilt top before its ECO (top-route-7, the flow's extraction); -252.6 ps (1179) after top-route-3's ECO; -171.3 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-5, top-route-3 |
-| Top hold, extracted, SS / TT / FF | met | before the ECO: func met / -7.5 / -31.5 ps (2 and 40 endpoints); shift -133.4 / -73.9 / -31.7 ps (85 / 87 / 128 endpoints, reg_addr into the register bridge) (missed) | top-route-5 |
-| Top slew and capacitance | Liberty limits | before the ECO: 144 pins over 320 ps at SS (worst 423.1 ps, crossbar), 1 at TT and FF; 1 crossbar output at 48.0 fF against 46.08 (missed) | top-route-5 |
-| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 61.1 ps at SS (2 of 480 over), 175.8 ps at TT on 28 of 11,618 clock pins (missed); 151.2 ps, 224.2 ps on 201 pins on top-route-3 | release-1.0, top-route-3 |
-| Top static IR drop | 2.4% | 3.96% VDD, 7.56% VSS in the hub (missed; 4.07% / 7.67% in the run at 1874790's files; 8.50% / 6.17% at the FIFOs on top-route-3) | release-1.0, top-route-5 |
-| Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before the ECO) | top-route-5 |
-| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-route-5 routed, before its ECO) | scan-shift-6 |
+| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-5 |
+| Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-7, top-route-5, top-route-1 |
+| Top setup, extracted, SS | met | -222.0 ps, 965 endpoints, before any ECO (missed; -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-7 |
+| Top hold, extracted, SS / TT / FF | met | before any ECO, func -15.2 / -13.3 / -22.5 ps (5 / 17 / 62 endpoints), shift -15.2 / -13.3 / -22.5 ps (6 / 17 / 67) (missed); shift -133.4 / -73.9 / -31.7 ps on top-route-5 before shift mode was timed by domain | top-route-7, top-route-5 |
+| Top slew and capacitance | Liberty limits | before any ECO: 206 pins over 320 ps at SS (worst 427.0 ps in the crossbar; 60 clock-gate enable and scan-enable pins in the hub's windows), 34 at TT and 29 at FF; 1 crossbar output at 46.68 fF against 46.08 (missed) | top-route-7 |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 69.2 ps at SS (9 of 480 over), 133.4 ps at TT on 58 of 11,618 clock pins (missed); 61.1 ps and 175.8 ps on 28 pins on top-route-5 | top-route-7, release-1.0 |
+| Top static IR drop | 2.4% | 2.05% VDD, 1.71% VSS (passes; 4.07% / 7.67% on top-route-5, whose first rails beside the slice row met M5 only in the channels) | top-route-7, ir-band-1 |
+| Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before any ECO) | top-route-7 |
+| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-route-7 routed, chains in clock-leaf order) | scan-shift-7 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
-| Flat timing across the hierarchy | met | before the top's ECO: SS setup -263.5 ps (872), func hold -2.1 / -9.3 / -31.9 ps at SS / TT / FF (1 / 3 / 44), shift hold -168.7 / -93.0 / -40.3 ps (587 / 274 / 226) (missed) | flat-timing-4 (SS), flat-timing-5 (TT, FF) |
+| Flat timing across the hierarchy | met | before the top's ECO: SS setup -291.9 ps (1,066), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF (5 / 18 / 64), shift hold -88.8 / -39.1 / -22.5 ps (545 / 208 / 182; at SS 538 inside the slices, fab_clk into pc_clk D pins) (missed) | flat-timing-6 |
 
 ## What is closed and what is open
 
@@ -83,71 +79,50 @@ the no-entry read rule and a one-way variant), the RTL of both levels with all 4
 testbench with its reference model, coverage and mutants at both levels, the constraints of both
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
 databases. The slice passes its whole sign-off on the changed RTL and its frozen outline
-(slice-route-6). The top routes globally without overflow (top-route-5). The hand-off targets write
-every view an integrator needs (`make views`, record views-2 from top-route-5 before its ECO) and the hold-buffer report per level
-(`make hold-report`, record hold-buffers). The project's own checks run with reject cases: scan
-shift, the four-state simulation, flat timing, the metrics, the views and the hold-buffer report.
+(slice-route-6). The top routes globally without overflow and in detail with zero router
+violations (top-route-7). On the routed top the static drop (2.05% / 1.71% against 2.4%) and the
+hold buffers (5.51% against 8%) now meet their limits, and shift mode is timed by domain, each port
+group and scan port counted from its own domain's scan clock (shift-domains-1, top-route-7). The
+hand-off targets write every view an integrator needs (`make views`, record views-3 from
+top-route-7 before its ECO) and the hold-buffer report per level (`make hold-report`, record
+hold-buffers). The project's own checks run with reject cases: scan shift, the four-state
+simulation, flat timing, the metrics, the views and the hold-buffer report.
 
 Open, each with its figure in signoff/pending:
 
-- fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup, port-register spread
-  and clock slew. Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate copies per
-  cluster, a lifted H-tree, bounded clusters, a buffered trunk, a bounded tree over the clock
-  gates) bring the tree stage to 561.0 to 643.4 ps (82.4 ps) across the hierarchy, but on the
-  flow's global routes the top's registers spread from 620.0 to 788.9 ps (top-cts-8, was 641.7 to
-  850.1 in top-cts-7). No single estimated clock wire fits the routed tree: the trunk and H-tree
-  route faster than M3 and the hub's own trees slower than the platform's clock wire, with three
-  times the estimated spread, and branch balancing on global routes leaves that spread (top-cts-8).
-  Balancing leaf by leaf on global routes inside the flow, and bounding the hub's ungated trees, is
-  what remains. With the FIFOs upright and M6 at its whole capacity the hub's nets detour less, and
-  on global routes the top's registers span 603.0 to 724.5 ps and the slices' pins 391.8 to 407.5 ps
-  (top-route-5); setup there is -144.2 ps, still from an ungated hub window register into slice 7.
-  Routed and extracted, before the ECO, fab_clk reaches the hierarchy's registers at 561.6 to
-  697.3 ps at SS (135.8 ps; flat-timing-4, 628.9 to 867.6 ps on top-route-3).
-- shift mode at the top. On top-route-5's routed database before any ECO, shift hold misses by
-  -133.4 / -73.9 / -31.7 ps at SS / TT / FF (85 to 128 endpoints at the register bridge), against
-  -619.5 ps on top-route-3. The cause was the reference: every functional port counted its shift
-  budget from the mean scan_clk arrival over all registers, while the register port's registers
-  are clocked about 180 ps later. From 0a1f042 shift mode gives each domain a generated scan clock
-  at its clock mux, and each port group and scan port counts from its own domain; the 34 cfg_clk
-  D pins that the fabric feeds carry a hold exception with its proof (a scan flop stores SI alone
-  while test_se is 1). On the same database this reads +0.04 ps at SS in the sign-off's view, and
-  0.0 ps at SS and -13.2 ps (24 endpoints) at FF in the ECO's view, once each corner's shift scene
-  has a mode of its own (shift-domains-1). Not yet signed off on a routed top. Shift hold inside the
-  slices in flat timing is open too (flat-timing-4 and -5).
-- the top's ECO. Its repairs ran (repair_design with margins, 2,284 threshold swaps taking setup
-  from -218.0 to -171.3 ps on the edited nets' global routes, 1,708 hold buffers in both modes), but
-  its detailed routing does not converge. In top-route-5 the incremental global route took the wires
-  off every net, so the router routed the whole top again (3,604 violations after six iterations);
-  the ECO now keeps the wires of every net whose pins are unchanged (design review C6), and in
-  top-route-6 the router started from 89,747 routed nets and still stood at 3,239 violations after
-  four iterations, mostly shorts on M2. 933 of the ECO's 2,052 new or moved cells sit in one
-  40 x 20 um box at the register bridge, which then holds 1,483 hold buffers chained into the SE
-  and D pins of 85 of its scan flops: the flow mode's repair from test_se, which neither signed-off
-  mode times, and the shift-mode hold from reg_addr. Both causes are fixed in the constraints
-  (0a1f042: the flow mode gives test_se no budget, and shift mode times each domain on its own scan
-  clock), and the top is rebuilt with them from synthesis (top-route-7, routed with zero router
-  violations in nine iterations); its ECO has not run yet.
-- the top's slew (144 pins at SS, worst 423.1 ps in the crossbar) and capacitance (1 crossbar output
-  at 48.0 fF), before the ECO (top-route-5)
-- the top's static drop, 3.96% on VDD and 7.56% on VSS against 2.4%, before the ECO (release-1.0,
-  with the slices counted at 0 W because the slice's folder was being emptied when the top read it;
-  4.07% / 7.67% with the slices' power). The cause is four supply rails beside the slice row, the
-  first above and the last below it, which met M5 only in the channels between slices (18 stacks,
-  70.8 um apart, instead of 107), because the taps' one-row halo left a row where the slice grid's
-  0.54 um halo had cut the M5 straps back. With the stacks added to a copy of the database, the
-  sign-off's own drop scripts read 2.05% / 1.71%. From 6cb2a85 the rows stop three rows from a
-  macro's north and south edges, so no cell sits on those rails (ir-band-1); not yet read on a
-  routed top.
-- the top's hold buffers, 10.03% against 8% on top-route-5 before any ECO (all 16,741 from the tree
-  stage; hold-buffers, metrics-4), 16.33% after top-route-3's ECO. Scan inputs held 59.1% of the
-  area, because the chains are stitched before the tree and neighbours hang on different leaves.
-  From 2bc7a41 the tree stage stitches each top chain again leaf by leaf and repairs slew and
-  capacitance right after, which removes the setup cost that top-cts-9 saw. The top rebuilt with it
-  (top-route-7) holds 8,735 hold buffers, 5.51%, on global routes and after detailed routing (zero
-  router violations), with setup at -144.5 ps on global routes (-144.2 ps before) and -222.0 ps
-  extracted (-211.8 ps before); its ECO is still to come
-- the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers)
+- fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup (-222.0 ps at SS on
+  965 endpoints, top-route-7), port-register spread (69.2 ps against 50) and clock slew (133.4 ps
+  at TT on 58 pins, against 60). Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate
+  copies per cluster, a lifted H-tree, bounded clusters, a buffered trunk, a bounded tree over the
+  clock gates) bring the tree stage to about 562 to 651 ps across the hierarchy, but on the flow's
+  global routes the top's registers spread further (606.6 to 704.2 ps on top-route-7, 620.0 to
+  788.9 ps on top-cts-8). No single estimated clock wire fits the routed tree: the trunk and
+  H-tree route faster than M3 and the hub's own trees slower than the platform's clock wire, with
+  three times the estimated spread (top-cts-8). Balancing leaf by leaf on global routes inside the
+  flow, and bounding the hub's ungated trees, is what remains. The worst setup path runs inside the
+  hub, from a lane's hashed pseudo-channel register into the rejoin marks.
+- hold at the top: -15.2 / -13.3 / -22.5 ps at SS / TT / FF in both modes (5 to 67 endpoints, scan
+  hops and window entries), before any ECO (top-route-7). Shift hold was -133.4 ps on top-route-5.
+- the top's ECO. Its repairs run (on top-route-7: repair_design with margins, 2,345 threshold
+  swaps taking setup on the edited nets' global routes to -155.0 ps, 414 hold buffers in both
+  modes), but no ECO has finished its detailed routing. top-route-5's went 48,778 to 3,604
+  violations in six iterations with every net rerouted, top-route-6's 17,158 to 3,239 in four with
+  the wires kept (design review C6), and top-route-7's stopped on DRT-1231 in its first iteration,
+  restarted, and stood at 34,002 after it and 27,621 halfway through the second, when it was
+  stopped so that the sign-off run could finish in the session. Every net still carries a guide from
+  the incremental global route, so the router's first pass reroutes far more than the 729 edited
+  nets; why was not read.
+- the top's slew (206 pins over 320 ps at SS, worst 427.0 ps in the crossbar; 60 of them clock-gate
+  enable and scan-enable pins in the hub's windows, the only ones over at TT and FF) and
+  capacitance (1 crossbar output at 46.68 fF against 46.08), before any ECO (top-route-7). The
+  flow repairs both on estimates; the ECO that repairs them on the extraction does not route.
+- the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers).
+  87% of the slice's hold buffers sit on scan hops, because its chains are stitched before the
+  tree. Stitched again leaf by leaf at the tree stage, as the top does, the slice holds 1,522 hold
+  buffers (2.97%) instead of 3,728 (6.97%) on global routes, at 57% utilization and -1.0 ps of
+  setup (slice-cts-2). That change is not in the flow: it was not taken through routing and
+  sign-off, it slows three output-port flops whose effect at the top was not timed, and it changes
+  the top's tree stage too
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
   second attempt that displaces the pending write into a two-entry set reaches 6.4000 in all twelve
@@ -160,8 +135,13 @@ Open, each with its figure in signoff/pending:
 - the top's shift constraints need timing views of the slice. With the slice as a black box (no
   Liberty), the scan output of a chain that ends in a slice cannot be traced to its scan clock and
   the SDC stops with an error, as CI's early check did at 2bc7a41. CI now gives that check views of
-  the placed slice (make early-slice-views). Changing the SDC to take a slice without views would
-  rebuild the top, so it waits for the top's next constraint change
+  the placed slice (make early-slice-views), so the SDC was left as it is
+- the top's databases were built with the constraints of 2bc7a41. The shift constraints changed
+  since only in how a register's clock pin is traced to its scan clock when the hierarchy is timed
+  flat (the walk goes on out of a slice through its port), which the sign-off's hierarchical timing
+  never meets; the sign-off's slack group run again with them on the same database gives the same
+  figures, endpoint counts and worst paths (top-route-7). Since every stage hashes the SDC, the next
+  `make route-top` rebuilds the top
 - two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
   8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
   tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
@@ -177,9 +157,10 @@ Open, each with its figure in signoff/pending:
 ## Release 1.0
 
 Release 1.0 (tag v1.0) hands off the routed slice of slice-route-6 (build/flow/amx_slice) and the
-routed top of top-route-5 before its ECO (build/flow/amx_top_preeco), with their views (views-2),
-the hold-buffer report (hold-buffers) and the integration notes (doc/integration.rst). The slice is
-signed off; the top is not, and every item above stays open with its figure and cause in
+routed top of top-route-5 before its ECO (build/flow/amx_top_preeco, which now holds top-route-7),
+with their views (views-2), the hold-buffer report (hold-buffers as of the tag) and the integration
+notes (doc/integration.rst). The slice is signed off; the top is not, and every item open then
+stays open with its figure and cause in
 signoff/pending. Its sign-off, from a clean checkout of 255bd4c (the commits after it up to the release
 change records, docs, the pending list's wording and, in the Makefile, only the order of the two
 sign-off runs; runs/release-1.0.rst):
