@@ -680,11 +680,13 @@ cells behind amx_clock_gate, with SE tied to test_se. Scan flops replace plain o
 and are stitched by location after global placement. In RTL the scan outputs are tied to 0.
 
 Between flops on different clock leaves the derates act on the unshared part of both clock paths,
-and hold repair had to buffer most such hops (top-cts-9). Stitching each top chain again once the
-tree is built, so that flops on one leaf follow one another (same flops, ports, length and last
-flop), halved the tree stage's hold buffers there, but a long new hop loaded a flop's QN and cost
-setup. The flow's tree stage does not re-stitch until hop length is bounded; the procedure is kept
-in flow/scripts/scan_reorder.tcl for that trial.
+and hold repair had to buffer most such hops (top-cts-9). The tree stage of each level therefore
+stitches every chain again once the tree is built, so that flops on one leaf follow one another. A
+chain keeps its flops, ports, length and first and last flop, and a hop whose scan input already
+reaches the right flop, directly or through buffers that setup repair put there, is kept. Slew and
+capacitance are repaired right after, since a flop drives its logic and its next scan input from
+one QN pin. This halved the hold buffers at both levels (top-route-7: 5.51% against 10.03%;
+slice-route-7: 3.14% against 7.29%).
 
 In shift mode test_mode is 1 and all clock multiplexers pass scan_clk. The fab_clk and pc_clk flops
 of a slice then share one clock. The slice constraints therefore place scan_clk on both clock ports

@@ -23,3 +23,13 @@ the netlist, then simulated with test_mode and test_se held at 1, and its scan o
 pattern at its scan input, delayed by the traced length, with no mismatch (two-state, so an
 unknown would show as one). The reject cases (``make scan-shift-reject``) were not repeated in
 this run; they were seen to fail in scan-shift-1.
+
+The same command was run again once the slice of slice-route-7 (chains stitched again leaf by leaf)
+was in the build folder, so that the top's netlist was simulated with the new slice's::
+
+   scan shift of amx_slice: 8 chains, 4832 flops on chains, 4832 scan flops, 0 plain flops
+   simulator icarus, compile 5 s, run 50 s, seed 1
+   SCAN SHIFT PASS amx_slice: 8 of 8 chains pass
+   scan shift of amx_top: 72 chains, 50274 flops on chains, 50274 scan flops, 0 plain flops
+   simulator verilator, compile 387 s, run 2 s, seed 1
+   SCAN SHIFT PASS amx_top: 72 of 72 chains pass

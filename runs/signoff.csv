@@ -2,19 +2,19 @@ name,figure,value
 amx_slice,bench_ack_latency_cycles,12
 amx_slice,bench_commands_per_cycle,6.394
 amx_slice,bench_random_commands_per_cycle,5.4633
-amx_slice,cell_area_um2,3919.37
+amx_slice,cell_area_um2,3751.43
 amx_slice,core_area_um2,8247.26
 amx_slice,die_area_um2,8463.17
 amx_slice,excepted_endpoints,254
 amx_slice,exceptions,12
-amx_slice,hold_slack_ns,0.005203
+amx_slice,hold_slack_ns,0.008308
 amx_slice,max_delays_ns,1.4
 amx_slice,period_ns,1
-amx_slice,power_mw,38.2817
-amx_slice,setup_slack_ns,0.006135
+amx_slice,power_mw,38.2934
+amx_slice,setup_slack_ns,0.011431
 amx_slice,synth_cells,20935
 amx_slice,timed_endpoints,20600
-amx_slice,wire_length_um,155139
+amx_slice,wire_length_um,164953
 amx_top,bench_ack_latency_cycles,12
 amx_top,bench_commands_per_cycle,6.394
 amx_top,bench_random_commands_per_cycle,5.4633

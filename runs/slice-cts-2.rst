@@ -5,7 +5,7 @@ Flow: ``python3 flow/run_stages.py amx_slice global_route`` in a worktree of d73
 folder of its own (the slice's placement and stamps of slice-route-6 copied), with the change below
 to the slice's tree stage and to flow/scripts/scan_reorder.tcl. Four threads (tree stage 782 s,
 global route 448 s), beside the top's ECO. The tree stage run again at eight threads wrote the same
-reports, byte for byte. The change is not in the flow on main.
+reports, byte for byte. The change went on through routing and sign-off as slice-route-7.
 
 Cause. The slice's chains are stitched after global placement, like the top's before top-route-7,
 and 87% of its hold buffers after global route sit on scan hops (3,247 of 3,728). Neighbours on a
@@ -75,5 +75,4 @@ register tree: the eight generation flops of each clock gate are spread over the
 every chain crosses gates. The new hops slow three output-port flops at SS, though every output
 still meets (slc_ack_route[6] from 166.6 to 88.7 ps, csr_rdata[18] from 108.3 to 44.3 ps,
 slc_ack_route[8] from 138.4 to 101.7 ps), which changes the slice's timing views; their effect at
-the top was not timed. Detailed routing, the ECO, the final stage, views and sign-off of this slice
-were not judged here.
+the top was not timed. Detailed routing, the ECO, the final stage and sign-off are in slice-route-7.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # slow and fast corners
 # The SRAMs and the placed slice have one view each, which serves both corners.
@@ -113,11 +114,31 @@ foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
 
-# setup and hold repair at both corners
+# The first flop of each chain stays right behind its test_si port, as the last
+# stays ahead of test_so. The placed timing view, which the top reads up to its
+# placement, times each scan input port against that flop.
+rename scan_leaf_order scan_leaf_order_from_port
+proc scan_leaf_order {units x y} {
+  if {[llength $units] < 3} {
+    return [concat {*}$units]
+  }
+  set first [lindex $units 0]
+  lassign [[lindex $first end] getLocation] x y
+  return [concat $first [scan_leaf_order_from_port [lrange $units 1 end] $x $y]]
+}
+
+# setup repair, chains in leaf order, hold repair at both corners
 # Flat timing across the hierarchy reads hold inside a block a few ps worse than
 # the block alone, so hold is repaired to 10 ps.
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10
+reorder_scan_chains test_si 100 $::env(REPORTS_DIR)/4_cts_scan_chains.rpt
+estimate_parasitics -placement
+
+# A flop drives its logic and its next scan input from one QN pin, so slew and
+# capacitance are repaired again after the new hops and before hold.
+repair_design
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

@@ -198,13 +198,32 @@ proc scan_leaf_order {units x y} {
   return $order
 }
 
-# Each scan input goes straight onto the output of the flop before it. A buffer
-# that repair had put on the old hop is removed when nothing else hangs on it.
+# the net that a scan input hangs on, back through the buffers of its hop
+proc scan_hop_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Each moved scan input goes straight onto the output of the flop before it. A
+# hop that stays keeps its buffers, since setup repair may have put the scan
+# input behind one to unload a critical output. A buffer that repair had put on
+# an old hop is removed when nothing else hangs on it.
 proc scan_restitch {bterm flops buffers} {
   set net [$bterm getNet]
   foreach flop $flops {
     set scan_input [$flop findITerm SI]
-    if {[$scan_input getNet] ne $net} {
+    if {[scan_hop_source [$scan_input getNet]] ne $net} {
       $scan_input disconnect
       $scan_input connect $net
     }
