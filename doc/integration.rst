@@ -92,8 +92,8 @@ chip's own drop to the bump pads is outside it.
        ir-band-1, top-route-3, power-grid-1
    * - amx_slice
      - 0.6%
-     - 0.558% / 0.535%
-     - slice-route-6
+     - 0.56% / 0.53% (0.558% / 0.535% on the released slice-route-6)
+     - slice-route-7, slice-route-6
 
 For the drop analysis the statement of work gives 1.5 mW for each fakeregfile_64x64 (32 in the
 block) and 1.0 mW for each fakeregfile_32x46 (8 in the block). Sign-off's power analysis on the

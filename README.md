@@ -10,8 +10,8 @@ command is acknowledged to its port in order. The block has two levels: the top 
 
 <img src="runs/top-route-7-routed.png" alt="The routed top (top-route-7), wires on M2 to M7" width="720">
 
-The design is **not signed off**. The slice, built from the changed RTL on its frozen outline,
-passes its whole sign-off (slice-route-6). The top, rebuilt with its shift constraints by domain,
+The design is **not signed off**. The slice, built from the changed RTL on its frozen outline with
+its scan chains stitched again in clock-leaf order, passes its whole sign-off (slice-route-7). The top, rebuilt with its shift constraints by domain,
 its rows clear of the starved rails and its chains stitched again in clock-leaf order, is routed
 with zero router violations (top-route-7), and its sign-off on that routed database before any ECO
 fails on setup (-222.0 ps at SS), hold (-22.5 ps at FF), slew and capacitance, the port registers'
@@ -37,8 +37,9 @@ top_run=amx_top_preeco -j 12 --record`, 6,272 s, which wrote runs/signoff.csv). 
 metrics-5, scan-shift-7, views-3 and flat-timing-6 are on the same database; flat-timing-6 reads
 the shift constraints of cd09c4e, whose only change finds a slice's clock pins when the
 hierarchy is timed flat. Rows that name top-route-5 (release 1.0) or top-route-3 (frozen RTL) say
-so. The slice's figures come from slice-route-6 (2889736, changed RTL), SIGNOFF PASS in the
-release run. The rows are judged against the current locked limits (top cells 120,000, static
+so. The slice's figures come from slice-route-7 (the flow files of 90ad124, SIGNOFF PASS with
+`signoff run signoff/amx_slice.toml -j 8 --record`); slice-route-6, the released slice, is the one
+the top of top-route-7 was built and signed off against. The rows are judged against the current locked limits (top cells 120,000, static
 drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
@@ -46,20 +47,20 @@ drop 2.4% top and 0.6% slice, die-area goals).
 | Sustained throughput, linear 32-byte streams, lowest of four offset draws | 6.4 commands per cycle | 6.3940 (missed; draws 6.4000, 6.3940, 6.3950, 6.4000) | bench-workload at df59f17 |
 | Throughput, random addresses | none | 5.4633 commands per cycle | bench-workload at df59f17 |
 | Acceptance to acknowledge, uncontended | 13 cycles | 12 (32-byte 11) | bench: latency |
-| Slice size | 21,000 cells planned | 20,935 synthesized | slice-route-6 sign-off |
+| Slice size | 21,000 cells planned | 20,935 synthesized | slice-route-7 sign-off |
 | Top size | 60,000 planned, 120,000 locked | 62,910 synthesized, 57,478 routed | synth-count-1, top-route-3 |
 | Line and branch coverage | 90% | passed at both levels, in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | bench-workload at df59f17 |
-| Slice setup, SS / TT / FF, extracted | met | +6.1 / +173.1 / +221.3 ps | slice-route-6 |
-| Slice hold, SS / TT / FF | met | +29.1 / +16.2 / +5.2 ps | slice-route-6 |
-| Slice router markers, DRC, LVS | none | 0 markers, drc and lvs passed | slice-route-6 |
-| Slice static IR drop | 0.6% | 0.558% VDD, 0.535% VSS | slice-route-6 |
-| Slice fab_clk insertion and skew | 260 ps, 100 ps | 252.0 ps, 39.6 ps | slice-route-6 |
-| pc_clk insertion and skew within the slice | 350 ps, 80 ps | 159.6 ps, 18.3 ps | slice-route-6 |
+| Slice setup, SS / TT / FF, extracted | met | +11.4 / +172.1 / +212.5 ps | slice-route-7 |
+| Slice hold, SS / TT / FF | met | +31.2 / +16.6 / +8.3 ps | slice-route-7 |
+| Slice router markers, DRC, LVS | none | 0 markers, drc and lvs passed | slice-route-7 |
+| Slice static IR drop | 0.6% | 0.56% VDD, 0.53% VSS | slice-route-7 |
+| Slice fab_clk insertion and skew | 260 ps, 100 ps | 255.5 ps, 37.2 ps | slice-route-7 |
+| pc_clk insertion and skew within the slice | 350 ps, 80 ps | 158.5 ps, 15.8 ps | slice-route-7 |
 | fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 555.1 to 690.8 ps, 135.6 ps over the registers, routed before any ECO (missed; 447.7 to 548.5 ps, 100.8 ps at TT and 390.9 to 475.2 ps, 84.3 ps at FF); 530.2 to 688.2 ps to every sink with the SRAM clock pins (views-3); 561.6 to 697.3 ps on top-route-5; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7) | flat-timing-6, views-3, flat-timing-4 |
-| Hold-buffer area per level | 8% of cell area | slice 7.29%; top 5.51% (8,735 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, top-route-7 |
-| SLVT share | 32% of cells | slice 19.8%, top 19.8% | slice-route-6, metrics-5 |
-| Slice utilization (floorplan target) | 53% | 52.0% placed, 59% routed (missed) | CI placement, slice-route-6 |
+| Hold-buffer area per level | 8% of cell area | slice 3.14% (7.29% on slice-route-6); top 5.51% (8,735 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, slice-route-7, top-route-7 |
+| SLVT share | 32% of cells | slice 22.0%, top 19.8% | slice-route-7, metrics-5 |
+| Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf) | CI placement, slice-route-7 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-5 |
 | Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-7, top-route-5, top-route-1 |
 | Top setup, extracted, SS | met | -222.0 ps, 965 endpoints, before any ECO (missed; -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-7 |
@@ -68,7 +69,7 @@ drop 2.4% top and 0.6% slice, die-area goals).
 | Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 69.2 ps at SS (9 of 480 over), 133.4 ps at TT on 58 of 11,618 clock pins (missed); 61.1 ps and 175.8 ps on 28 pins on top-route-5 | top-route-7, release-1.0 |
 | Top static IR drop | 2.4% | 2.05% VDD, 1.71% VSS (passes; 4.07% / 7.67% on top-route-5, whose first rails beside the slice row met M5 only in the channels) | top-route-7, ir-band-1 |
 | Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before any ECO) | top-route-7 |
-| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-6), 72 of 72 top (top-route-7 routed, chains in clock-leaf order) | scan-shift-7 |
+| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-7), 72 of 72 top (top-route-7 routed, chains in clock-leaf order, with slice-route-6 and again with slice-route-7) | scan-shift-7 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
 | Flat timing across the hierarchy | met | before the top's ECO: SS setup -291.9 ps (1,066), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF (5 / 18 / 64), shift hold -88.8 / -39.1 / -22.5 ps (545 / 208 / 182; at SS 538 inside the slices, fab_clk into pc_clk D pins) (missed) | flat-timing-6 |
 
@@ -79,7 +80,7 @@ the no-entry read rule and a one-way variant), the RTL of both levels with all 4
 testbench with its reference model, coverage and mutants at both levels, the constraints of both
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
 databases. The slice passes its whole sign-off on the changed RTL and its frozen outline
-(slice-route-6). The top routes globally without overflow and in detail with zero router
+(slice-route-7, with 3.14% of hold buffers). The top routes globally without overflow and in detail with zero router
 violations (top-route-7). On the routed top the static drop (2.05% / 1.71% against 2.4%) and the
 hold buffers (5.51% against 8%) now meet their limits, and shift mode is timed by domain, each port
 group and scan port counted from its own domain's scan clock (shift-domains-1, top-route-7). The
@@ -116,13 +117,10 @@ Open, each with its figure in signoff/pending:
   enable and scan-enable pins in the hub's windows, the only ones over at TT and FF) and
   capacitance (1 crossbar output at 46.68 fF against 46.08), before any ECO (top-route-7). The
   flow repairs both on estimates; the ECO that repairs them on the extraction does not route.
-- the slice's utilization, 59% routed against the floorplan's 53% (tree, repair and hold buffers).
-  87% of the slice's hold buffers sit on scan hops, because its chains are stitched before the
-  tree. Stitched again leaf by leaf at the tree stage, as the top does, the slice holds 1,522 hold
-  buffers (2.97%) instead of 3,728 (6.97%) on global routes, at 57% utilization and -1.0 ps of
-  setup (slice-cts-2). That change is not in the flow: it was not taken through routing and
-  sign-off, it slows three output-port flops whose effect at the top was not timed, and it changes
-  the top's tree stage too
+- the slice's utilization, 57.3% routed against the floorplan's 53% (at most 55%). Its chains are
+  now stitched again leaf by leaf after the tree, which took its hold buffers from 7.29% to 3.14%
+  and its utilization from 59.4% (slice-cts-2, slice-route-7). What remains over 55% (193 um2) is
+  mostly the register clock tree, 1,199 BUFx12 of its 1,320 buffers, and timing repair
 - throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
   replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
   second attempt that displaces the pending write into a two-entry set reaches 6.4000 in all twelve
@@ -136,7 +134,10 @@ Open, each with its figure in signoff/pending:
   Liberty), the scan output of a chain that ends in a slice cannot be traced to its scan clock and
   the SDC stops with an error, as CI's early check did at 2bc7a41. CI now gives that check views of
   the placed slice (make early-slice-views), so the SDC was left as it is
-- the top's databases were built with the constraints of 2bc7a41. The shift constraints changed
+- the top's databases were built with the flow files of 2bc7a41 against slice-route-6. Since then
+  the slice's tree stage and the re-stitch procedure, which the top's tree stage shares, changed
+  (90ad124), and the slice was rebuilt with them (slice-route-7), so the top must be built again
+  against the new slice's views. The shift constraints changed
   since only in how a register's clock pin is traced to its scan clock when the hierarchy is timed
   flat (the walk goes on out of a slice through its port), which the sign-off's hierarchical timing
   never meets; the sign-off's slack group run again with them on the same database gives the same
