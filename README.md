@@ -110,13 +110,17 @@ Open, each with its figure in signoff/pending:
   violations in six iterations with every net rerouted, top-route-6's 17,158 to 3,239 in four with
   the wires kept (design review C6), and top-route-7's stopped on DRT-1231 in its first iteration,
   restarted, and stood at 34,002 after it and 27,621 halfway through the second, when it was
-  stopped so that the sign-off run could finish in the session. Every net still carries a guide from
-  the incremental global route, so the router's first pass reroutes far more than the 729 edited
-  nets; why was not read.
+  stopped so that the sign-off run could finish in the session. The router's first pass reroutes far
+  more than the 729 edited nets, although the others keep their wires; every net still carries a
+  guide from the incremental global route, and whether that is the cause was not read.
 - the top's slew (206 pins over 320 ps at SS, worst 427.0 ps in the crossbar; 60 of them clock-gate
   enable and scan-enable pins in the hub's windows, the only ones over at TT and FF) and
   capacitance (1 crossbar output at 46.68 fF against 46.08), before any ECO (top-route-7). The
   flow repairs both on estimates; the ECO that repairs them on the extraction does not route.
+- flat timing across the routed hierarchy (flat-timing-6, top-route-7 before any ECO): setup
+  -291.9 ps at SS (1,066 endpoints), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF, and shift
+  hold -88.8 / -39.1 / -22.5 ps, at SS 538 of the 545 misses inside the slices on the link
+  transmitter's pc_clk D pins fed from fab_clk registers (design review C2)
 - the slice's utilization, 57.3% routed against the floorplan's 53% (at most 55%). Its chains are
   now stitched again leaf by leaf after the tree, which took its hold buffers from 7.29% to 3.14%
   and its utilization from 59.4% (slice-cts-2, slice-route-7). What remains over 55% (193 um2) is
@@ -137,12 +141,11 @@ Open, each with its figure in signoff/pending:
 - the top's databases were built with the flow files of 2bc7a41 against slice-route-6. Since then
   the slice's tree stage and the re-stitch procedure, which the top's tree stage shares, changed
   (90ad124), and the slice was rebuilt with them (slice-route-7), so the top must be built again
-  against the new slice's views. The shift constraints changed
-  since only in how a register's clock pin is traced to its scan clock when the hierarchy is timed
-  flat (the walk goes on out of a slice through its port), which the sign-off's hierarchical timing
-  never meets; the sign-off's slack group run again with them on the same database gives the same
-  figures, endpoint counts and worst paths (top-route-7). Since every stage hashes the SDC, the next
-  `make route-top` rebuilds the top
+  against the new slice's views. The shift constraints changed since only in how a register's clock
+  pin is traced to its scan clock when the hierarchy is timed flat (the walk goes on out of a slice
+  through its port), which the sign-off's hierarchical timing never meets; the sign-off's slack
+  group run again with them on the same database gives the same figures, endpoint counts and worst
+  paths (top-route-7). Since every stage hashes the SDC, the next `make route-top` rebuilds the top
 - two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
   8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
   tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
@@ -157,14 +160,14 @@ Open, each with its figure in signoff/pending:
 
 ## Release 1.0
 
-Release 1.0 (tag v1.0) hands off the routed slice of slice-route-6 (build/flow/amx_slice) and the
-routed top of top-route-5 before its ECO (build/flow/amx_top_preeco, which now holds top-route-7),
-with their views (views-2), the hold-buffer report (hold-buffers as of the tag) and the integration
-notes (doc/integration.rst). The slice is signed off; the top is not, and every item open then
-stays open with its figure and cause in
-signoff/pending. Its sign-off, from a clean checkout of 255bd4c (the commits after it up to the release
-change records, docs, the pending list's wording and, in the Makefile, only the order of the two
-sign-off runs; runs/release-1.0.rst):
+Release 1.0 (tag v1.0) hands off the routed slice of slice-route-6 and the routed top of top-route-5
+before its ECO (the work folders build/flow/amx_slice and build/flow/amx_top_preeco, which now hold
+slice-route-7 and top-route-7), with their views (views-2), the hold-buffer report (hold-buffers as
+of the tag) and the integration notes (doc/integration.rst). The slice is signed off; the top is
+not, and every item open then stays open with its figure and cause in signoff/pending. Its sign-off,
+from a clean checkout of 255bd4c (the commits after it up to the release change records, docs, the
+pending list's wording and, in the Makefile, only the order of the two sign-off runs;
+runs/release-1.0.rst):
 
 - `make -j2 -O signoff SIGNOFF_FLAGS="--record -j 5"`: amx_slice SIGNOFF PASS (28 checks);
   amx_top SIGNOFF FAIL (22 checks passed; open as listed: slack, electrical, ir, clocks, goals;
