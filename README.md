@@ -11,18 +11,19 @@ command is acknowledged to its port in order. The block has two levels: the top 
 <img src="runs/top-route-7-routed.png" alt="The routed top (top-route-7), wires on M2 to M7" width="720">
 
 The design is **not signed off**. The slice, built from the changed RTL on its frozen outline with
-its scan chains stitched again in clock-leaf order, passes its whole sign-off (slice-route-7). The top, rebuilt with its shift constraints by domain,
-its rows clear of the starved rails and its chains stitched again in clock-leaf order, is routed
-with zero router violations (top-route-7), and its sign-off on that routed database before any ECO
-fails on setup (-222.0 ps at SS), hold (-22.5 ps at FF), slew and capacitance, the port registers'
-clock spread and clock slew, and throughput. Its static drop (2.05% / 1.71%) and its hold buffers
-(5.51%) now meet their limits. The top's ECO, which repairs both modes at both corners on the
-extraction, has not finished its detailed routing on any top (top-route-5 to top-route-7). Release
+its scan chains stitched again in clock-leaf order, passes its whole sign-off (slice-route-7). The
+top, rebuilt with its shift constraints by domain, its rows clear of the starved rails and its
+chains stitched again in clock-leaf order, is routed with zero router violations (top-route-7), and
+its sign-off on that routed database before any ECO fails on setup (-222.0 ps at SS), hold (-22.5 ps
+at FF), slew and capacitance, the port registers' clock spread and clock slew, and throughput. Its
+static drop (2.05% / 1.71%) and its hold buffers (5.51%) now meet their limits. The top's ECO, which
+repairs both modes at both corners on the extraction, has not finished its detailed routing on any
+top (top-route-5 to top-route-7), and the top is to be built again against slice-route-7. Release
 1.0 (tag v1.0) hands off the earlier routed top of top-route-5 before its ECO; the release section
 below gives its verdicts. After the freeze the slice's RTL changed for throughput and two review
-findings (the specification, section RTL freeze): a read into a read bucket full of other
-addresses goes without a table entry, the slice's unused merged acknowledge bit is gone, and
-generations restart at 0 on a link reset.
+findings (the specification, section RTL freeze): a read into a read bucket full of other addresses
+goes without a table entry, the slice's unused merged acknowledge bit is gone, and generations
+restart at 0 on a link reset.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -34,13 +35,13 @@ runs/index.rst. The top's routed figures come from top-route-7 (every stage with
 2bc7a41), its routed database before any ECO (build/flow/amx_top_preeco, `make route-top-preeco`)
 and its sign-off with the files of d73f4d2 (`signoff run signoff/amx_top.toml -D
 top_run=amx_top_preeco -j 12 --record`, 6,272 s, which wrote runs/signoff.csv). hold-buffers,
-metrics-5, scan-shift-7, views-3 and flat-timing-6 are on the same database; flat-timing-6 reads
-the shift constraints of cd09c4e, whose only change finds a slice's clock pins when the
-hierarchy is timed flat. Rows that name top-route-5 (release 1.0) or top-route-3 (frozen RTL) say
-so. The slice's figures come from slice-route-7 (the flow files of 90ad124, SIGNOFF PASS with
-`signoff run signoff/amx_slice.toml -j 8 --record`); slice-route-6, the released slice, is the one
-the top of top-route-7 was built and signed off against. The rows are judged against the current locked limits (top cells 120,000, static
-drop 2.4% top and 0.6% slice, die-area goals).
+metrics-5, scan-shift-7, views-3 and flat-timing-6 are on the same database; flat-timing-6 reads the
+shift constraints of cd09c4e, whose only change finds a slice's clock pins when the hierarchy is
+timed flat. Rows that name top-route-5 (release 1.0) or top-route-3 (frozen RTL) say so. The slice's
+figures come from slice-route-7 (the flow files of 90ad124, SIGNOFF PASS with `signoff run
+signoff/amx_slice.toml -j 8 --record`); slice-route-6, the released slice, is the one the top of
+top-route-7 was built and signed off against. The rows are judged against the current locked limits
+(top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
