@@ -278,20 +278,22 @@ pin reaches only reset synchronizers, within 1.0 ns.
 At power-up all three resets are asserted together, with the clocks running and test_mode at 0. They
 may then be released in any order. Link i comes up once both fab_rst_n and pc_rst_n[i] are released,
 with 16 credits and sequence number 0, and sch_link_up[i] rises no earlier than the third pc_clk[i]
-edge after the fab_clk end leaves reset. cl_ready rises a few cycles after fab_rst_n is released,
-since CTRL.enable resets to 1. A reset of one domain may be applied at any time later, and the
-outcome at each port is given in the interface specification, section Resets.
+edge after the fab_clk end leaves reset. Because CTRL.enable resets to 1, cl_ready rises at the
+third fab_clk edge that samples fab_rst_n high, and the fourth is the first edge that can accept a
+command. A reset of one domain may be applied at any time later, and the outcome at each port is
+given in the interface specification, section Resets.
 
 Register port
 -------------
 
 The management domain drives the four-phase protocol of the interface specification, section
 Register port, on cfg_clk. reg_addr, reg_write and reg_wdata must stay stable from the rise of
-reg_req until reg_ack rises, and a new request starts only after reg_ack has fallen. The access
-takes several cfg_clk cycles, depending on the phase of the two clocks, and the port has no
-time-out. The hash is changed in this order: CTRL.enable is written to 0, STATUS is read until idle
-is 1, the masks are written, and CTRL.enable is written to 1. The register map is given in the
-interface specification.
+reg_req until reg_ack rises, and a new request starts only after reg_ack has fallen. While fab_clk
+runs and its logic is out of reset, reg_ack rises at the fourth cfg_clk edge that samples reg_req
+high, within five cfg_clk cycles of the request at the frequencies of section Clocks, where the
+fab_clk side answers within one cfg_clk period. The port has no time-out. The hash is changed in
+this order: CTRL.enable is written to 0, STATUS is read until idle is 1, the masks are written, and
+CTRL.enable is written to 1. The register map is given in the interface specification.
 
 Scheduler obligations
 ---------------------

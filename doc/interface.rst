@@ -179,7 +179,9 @@ Acknowledge
 Each accepted command gets one acknowledge, one cycle of cl_ack_valid with the command tag on
 cl_ack_tag and its status on cl_ack_status. Acknowledges of one port come in acceptance order, at
 most one per cycle, and cannot be held back by the client. A 64-byte command gets one acknowledge
-after both halves are done. Without contention a 32-byte command is acknowledged 11 cycles after
+after both halves are done. Without contention (the command takes the port FIFO's bypass, each
+half is granted at its first allocation, no lookup ahead of it in the slice is replayed, and no
+older command of the port is acknowledged late) a 32-byte command is acknowledged 11 cycles after
 acceptance and a 64-byte command 12 cycles after, and the limit is 13 (the specification, section
 Pipeline).
 
@@ -197,7 +199,8 @@ Pipeline).
    * - 1
      - combined
      - Some half of the command was served together with a same-cycle read of another port (a hub
-       duplicate). Both ports of the duplicate see it. A merge at the slice is not reported.
+       duplicate). Both ports of the duplicate see it. A duplicate whose link is down also reports
+       combined. A merge at the slice is not reported.
 
 Scheduler link
 --------------
@@ -355,8 +358,9 @@ falling includes two synchronizer crossings.
      - SLICE_s counter c, s = 0 to 7
      - RO
      - 0
-     - c = 0 lookups accepted, 1 replays, 2 commands discarded at link reset, 3 commands
-       outstanding. Counters 2 and 3 count only commands that name an entry. Counters 0 to 2 wrap.
+     - c = 0 lookups accepted at L1, including those acknowledged with link_down (a hub duplicate
+       counts once), 1 replays, 2 commands discarded at link reset, 3 commands outstanding. Counters
+       2 and 3 count only commands that name an entry. Counters 0 to 2 are 32 bits wide and wrap.
 
 Masks 0 to 2 give the pseudo-channel bits and masks 3 to 8 the bucket bits. STATUS.idle is 1 when
 the port columns (input register and FIFO), the hub (transport registers, windows, launch registers,
@@ -432,7 +436,7 @@ Where requests meet
 
 Where two requests meet on one address, entry or resource, the outcome below holds. Same cycle at
 the hub means that both commands reach E3 together, which for uncontended ports means accepted in
-the same cycle.
+the same cycle. The second half of a 64-byte command reaches E3 one cycle after the first.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +476,8 @@ the same cycle.
        later read of the address is looked up afresh and never merges into it.
    * - Retire of an entry in the cycle where a lookup updates the same entry
      - The update wins and the retire is dropped. The entry stays valid with its new generation. The
-       outstanding counter still decreases.
+       outstanding counter still decreases. Clearing the mergeable flag of a read entry is not an
+       update. A retire that matches that entry in the same cycle frees it.
    * - Retire that frees an entry in the cycle of a lookup of that address
      - The lookup sees the entry as free.
    * - Back-to-back lookups to one bucket
@@ -515,9 +520,9 @@ reset.
      - Scheduler links
      - Register port
    * - fab_rst_n
-     - cl_ready is low. Commands accepted and not acknowledged get no acknowledge. cl_ready rises a
-       few cycles after release, and a command offered from the first cycle after release is
-       accepted once it is high.
+     - cl_ready is low. Commands accepted and not acknowledged get no acknowledge. cl_ready rises at
+       the third fab_clk edge that samples fab_rst_n high, so a command offered from the first cycle
+       after release is accepted at the fourth.
      - All sch_link_up outputs fall. Each link comes up again after release, with 16 credits and
        sequence number 0.
      - CTRL, the masks and the counters return to their reset values. An access in progress is
@@ -594,7 +599,7 @@ its outputs come from flops.
    * - csr_sel[1:0], csr_rdata[31:0]
      - in, out
      - fab_clk
-     - Counter select and value: 0 lookups, 1 replays, 2 discarded, 3 outstanding.
+     - Counter select and value. csr_sel c returns SLICE_s counter c of section Register port.
    * - sch_cmd_valid, sch_cmd_data[71:0], sch_credit, sch_rtr_valid, sch_rtr_data[15:0],
        sch_rtr_ready, sch_link_up
      - in, out

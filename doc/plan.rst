@@ -280,10 +280,10 @@ valid, not freed by the retire applied in this cycle, and holds the address.
        cleared.
 
 Clearing the mergeable flag rewrites the read-table word and leaves its valid bit and generation
-alone. An accepted lookup sends one link command, merges included. Except for a read without an
-entry, it sets the entry valid and advances its generation by one (modulo 256). The flops are
-written from the L1 decision at the edge that loads L2, which lets a retire in the next cycle meet
-the newest generation.
+alone. An accepted lookup sends one link command while its link is up, merges included. Except for a
+read without an entry, it sets the entry valid and advances its generation by one (modulo 256). The
+flops are written from the L1 decision at the edge that loads L2, which lets a retire in the next
+cycle meet the newest generation.
 
 A read entry serves only later reads of its address, which merge into it. A write is never held back
 by a pending read, and a read is ordered only against the write table. A read that hits no way while
