@@ -14,6 +14,29 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/amx_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
 
+# Long workload runs, outside CI and sign-off, whose lowest figure is the stated
+# throughput: 32 draws of 3,000 pc_clk cycles at each run seed, on the bench
+# that make bench builds. Every run fails below the goal of 6.4, so the target
+# fails until the goal is met.
+WORKLOAD_SEEDS ?= $(shell seq 1 32)
+WORKLOAD_WRITES ?= 30
+WORKLOAD_OUT = $(BUILD)/workload/writes$(WORKLOAD_WRITES)
+WORKLOAD_LOGS = $(foreach seed,$(WORKLOAD_SEEDS),$(WORKLOAD_OUT)/seed$(seed).log)
+.PHONY: workload
+workload: $(WORKLOAD_LOGS)
+	@awk '/^note: workload seed [0-9]+ links/ { draws++; if (draws == 1 || $$NF < low) { low = $$NF; seed = $$4 } } \
+	  /^FIGURE commands_per_cycle/ { runs++ } \
+	  END { if (runs != $(words $(WORKLOAD_SEEDS))) { print "workload: figures from " runs " of $(words $(WORKLOAD_SEEDS)) runs"; exit 1 } \
+	  printf "workload: lowest %.4f commands per cycle at draw seed %d, over %d draws in %d runs, %d%% writes\n", \
+	  low, seed, draws, runs, $(WORKLOAD_WRITES) }' $^
+	@failed=$$(grep -L "^BENCH PASS" $^ | wc -l); echo "workload: $$failed of $(words $^) runs failed"; test $$failed -eq 0
+
+$(WORKLOAD_OUT)/seed%.log: bench
+	mkdir -p $(@D)
+	prlimit --stack=1000000000 --core=0 $(BUILD)/signoff/bench/bench/obj/bench +verilator+seed+$* +test=workload \
+	  +workload_draws=32 +workload_window=3000 +workload_writes=$(WORKLOAD_WRITES) +workload_goal=6.4 +watchdog_us=400 \
+	  +period_ns=1 > $@ 2>&1 || true
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model

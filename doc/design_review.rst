@@ -324,8 +324,8 @@ reason. Each fix is in the specification unless its row says it is open.
        workload under 6.4 commands per cycle.
      - high
      - A read into a full read bucket goes without an entry (rows F1 to F11). Writes into a full
-       write bucket still replay, and they hold the goal at 6.3940 in the lowest of four draws.
-     - bench: workload and hazards, model: pipe_one_way; run: bench-workload
+       write bucket still replay, and they hold the workload at 6.2059, the lowest of 1,024 draws.
+     - bench: workload and hazards, model: pipe_one_way; runs: bench-workload, workload-1
    * - C5
      - On its side (R90), a port FIFO blocks only 6.1 um of the strip, but its M4 pin stubs then lie
        0.096 um apart along its south edge, where M4 cannot reach them legally. Global route does not

@@ -928,7 +928,9 @@ BENCH PASS or BENCH FAIL.
    * - workload
      - All eight ports, 32-byte commands in linear streams from random offsets, 30% writes. The rate
        is counted on each link over the same number of pc_clk cycles of that link and scaled by the
-       period ratio. Its activity is used for power analysis.
+       period ratio, and the figure is the lowest over draws of offsets. Sign-off's run has four
+       draws of 800 pc_clk cycles. The goal is judged on 1,024 draws of 3,000 (make workload). Its
+       activity is used for power analysis.
      - commands_per_cycle, goal at least 6.4
    * - latency
      - Uncontended 32-byte and 64-byte commands. The largest acceptance-to-acknowledge count.

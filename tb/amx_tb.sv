@@ -61,8 +61,6 @@ module amx_tb;
   localparam logic [15:0] REG_CTRL = 16'h000;
   localparam logic [15:0] REG_STATUS = 16'h004;
   localparam int IN_FLIGHT_LIMIT = SLOTS + PORT_FIFO_DEPTH + 2;
-  localparam int WORKLOAD_DRAWS = 4;
-  localparam int WORKLOAD_WINDOW = 800;
 
   string test_name;
   real period_ns;
@@ -322,10 +320,12 @@ module amx_tb;
       bench_fail("register port outputs changed across a falling scan_clk edge");
   end
 
-  // run time limit
+  // run time limit, longer for the long workload runs
   initial begin
-    #60000.0;
-    bench_fail("watchdog: the run did not finish within 60 us");
+    int limit_us = 60;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    bench_fail($sformatf("watchdog: the run did not finish within %0d us", limit_us));
     finish_run(0);
   end
 

@@ -6,7 +6,7 @@ function automatic bit contains(logic [35:0] list[$], logic [35:0] value);
 endfunction
 
 // one draw of stream offsets and write mix, measured from empty tables
-task automatic workload_draw(int seed, output real rate);
+task automatic workload_draw(int seed, int window, int writes, output real rate);
   logic [35:0] base[NUM_PORTS];
   string offsets;
   string counts;
@@ -22,13 +22,13 @@ task automatic workload_draw(int seed, output real rate);
   end
 
   // a port takes at most one command per fab_clk cycle
-  commands = 250 + WORKLOAD_WINDOW * 5 / 4 + 16;
+  commands = 250 + window * 5 / 4 + 16;
   for (int p = 0; p < NUM_PORTS; p++)
     for (int n = 0; n < commands; n++)
-      send(p, $urandom_range(9) < 3, 1'b0, base[p] + 36'(n));
+      send(p, $urandom_range(9) < writes / 10, 1'b0, base[p] + 36'(n));
 
   wait_cycles(250);
-  open_window(WORKLOAD_WINDOW);
+  open_window(window);
   wait_window();
   for (int p = 0; p < NUM_PORTS; p++)
     if (stimulus[p].size() == 0)
@@ -42,31 +42,51 @@ task automatic workload_draw(int seed, output real rate);
     counts = {counts, $sformatf(" %0d", window_count[i])};
   $display("note: workload seed %0d offsets%s", seed, offsets);
   $display("note: workload seed %0d links%s in %0d pc_clk cycles, commands_per_cycle %0.4f", seed, counts,
-           WORKLOAD_WINDOW, rate);
+           window, rate);
 endtask
 
+// Sign-off's run keeps four short draws to stay inside the bench's time. The
+// stated figure comes from long runs of the same test with more draws and a
+// wider window, which also fail below a goal when one is given.
 task automatic test_workload();
   int run_seed;
+  int draws = 4;
+  int window = 800;
+  int writes = 30;
+  real goal = 0.0;
+  bit judged;
   int seed;
   real rate;
   real lowest;
   int lowest_seed;
   set_policy(2, 0, 4, 0, 1'b0);
 
+  void'($value$plusargs("workload_draws=%d", draws));
+  void'($value$plusargs("workload_window=%d", window));
+  void'($value$plusargs("workload_writes=%d", writes));
+  judged = $value$plusargs("workload_goal=%f", goal);
+  if (draws < 1 || window < 100 || writes < 0 || writes > 100 || writes % 10 != 0)
+    bench_fail($sformatf("workload: %0d draws of %0d cycles with %0d%% writes is not a workload", draws, window,
+                         writes));
+
   // The run seed is read from the simulator's own plusarg, so that a run with another seed measures
   // other draws.
   if (!$value$plusargs("verilator+seed+%d", run_seed))
     run_seed = 1;
-  for (int draw = 0; draw < WORKLOAD_DRAWS; draw++) begin
-    seed = WORKLOAD_DRAWS * run_seed + draw;
-    workload_draw(seed, rate);
+  for (int draw = 0; draw < draws; draw++) begin
+    seed = draws * run_seed + draw;
+    workload_draw(seed, window, writes, rate);
     if (draw == 0 || rate < lowest) begin
       lowest = rate;
       lowest_seed = seed;
     end
   end
-  $display("note: workload lowest of %0d draws at seed %0d", WORKLOAD_DRAWS, lowest_seed);
+  $display("note: workload lowest of %0d draws of %0d pc_clk cycles, %0d%% writes, at seed %0d", draws, window,
+           writes, lowest_seed);
   $display("FIGURE commands_per_cycle %0.4f", lowest);
+  if (judged && lowest < goal)
+    bench_fail($sformatf("workload: %0.4f commands per cycle at seed %0d, below the goal of %0.4f", lowest,
+                         lowest_seed, goal));
 endtask
 
 task automatic test_latency();

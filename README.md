@@ -45,7 +45,7 @@ top-route-7 was built and signed off against. The rows are judged against the cu
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, linear 32-byte streams, lowest of four offset draws | 6.4 commands per cycle | 6.3940 (missed; draws 6.4000, 6.3940, 6.3950, 6.4000) | bench-workload at df59f17 |
+| Sustained throughput, linear 32-byte streams, 30% writes, lowest of 1,024 offset draws of 3,000 pc_clk cycles (`make workload`) | 6.4 commands per cycle | 6.2059 (missed; another 1,024 draws gave no less; sign-off's own four draws of 800 cycles read 6.3940) | workload-1 at 5948496 |
 | Throughput, random addresses | none | 5.4633 commands per cycle | bench-workload at df59f17 |
 | Acceptance to acknowledge, uncontended | 13 cycles | 12 (32-byte 11) | bench: latency |
 | Slice size | 21,000 cells planned | 20,935 synthesized | slice-route-7 sign-off |
@@ -126,8 +126,11 @@ Open, each with its figure in signoff/pending:
   now stitched again leaf by leaf after the tree, which took its hold buffers from 7.29% to 3.14%
   and its utilization from 59.4% (slice-cts-2, slice-route-7). What remains over 55% (193 um2) is
   mostly the register clock tree, 1,199 BUFx12 of its 1,320 buffers, and timing repair
-- throughput (6.3940 against 6.4 in the lowest of four draws): writes into full write buckets still
-  replay and stall a slice, and with it every port's rejoin slots (runs/bench-workload.rst). A
+- throughput (6.2059 against 6.4, the lowest of 1,024 draws at 30% writes, workload-1): writes into
+  full write buckets still replay and stall a slice, and with it every port's rejoin slots
+  (runs/bench-workload.rst). The rate falls as the write share rises, to 5.9355 in the worst of 256
+  draws with half writes (workload-1). `make workload` runs the case and fails until the goal is
+  met. A
   second attempt that displaces the pending write into a two-entry set reaches 6.4000 in all twelve
   draws with a bench that checks the new rule (mutants 30/30 and 20/20 at both levels), but its
   slice missed setup by 6.1 ps, so it was kept on branches off main, which were lost with the build
@@ -214,6 +217,10 @@ built), `route-top-preeco` (the top routed, then its final stage and GDS before 
 build/flow/amx_top_preeco, run again only when their inputs' content changes; `final-top-preeco`
 runs them unconditionally), `fp-check`. Each
 stage runs again when the content of its inputs changes (flow/run_stages.py).
+Throughput: `make -j6 workload` runs the bench's workload test at run seeds 1 to 32, 32 draws of
+3,000 pc_clk cycles each with 30% writes (`WORKLOAD_SEEDS` and `WORKLOAD_WRITES` change them),
+prints the lowest draw and fails below the goal of 6.4, as it does now (workload-1). It takes about
+80 minutes of simulation and stays outside CI.
 Own checks: `make scan-shift`, `fourstate`, `flat-timing`, `metrics`, `hold-report`, each with a
 `-reject` target that must fail on a bad input. Hand-off: `make views` (`views-reject`) writes GDS,
 LEF, Liberty per mode and corner, netlists, SPEF, integrator SDC and a copy of the database of each
