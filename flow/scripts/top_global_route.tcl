@@ -37,6 +37,17 @@ proc repair_timing {args} {
   utl::info FLW 99 "repair at the top's global route left to the ECO: repair_timing $args"
 }
 
+# The routed top read 206 pins over the slew limit at SS (top-route-7), where this
+# repair had passed them on global routes, and the ECO that repairs them on the
+# extraction does not route. The top therefore repairs here with the ECO's margins.
+if {[info commands grt_repair_design] eq ""} {
+  rename repair_design grt_repair_design
+  proc repair_design {args} {
+    utl::info FLW 125 "repair_design at the top's global route with margins"
+    grt_repair_design -slew_margin 25 -cap_margin 10 {*}$args
+  }
+}
+
 source [file join [file dirname [info script]] global_route.tcl]
 
 # fab_clk on global routes
