@@ -18,16 +18,16 @@ amx_slice,wire_length_um,164953
 amx_top,bench_ack_latency_cycles,12
 amx_top,bench_commands_per_cycle,6.394
 amx_top,bench_random_commands_per_cycle,5.4633
-amx_top,cell_area_um2,11547.4
+amx_top,cell_area_um2,11590.2
 amx_top,core_area_um2,119544
 amx_top,die_area_um2,120392
 amx_top,excepted_endpoints,562
 amx_top,exceptions,15
-amx_top,hold_slack_ns,-0.022498
+amx_top,hold_slack_ns,-0.024064
 amx_top,max_delays_ns,1.6
 amx_top,period_ns,1
-amx_top,power_mw,393.282
-amx_top,setup_slack_ns,-0.221955
+amx_top,power_mw,393.614
+amx_top,setup_slack_ns,-0.231804
 amx_top,synth_cells,62894
 amx_top,timed_endpoints,51210
-amx_top,wire_length_um,898768
+amx_top,wire_length_um,900255

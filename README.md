@@ -8,22 +8,23 @@ reads and overlapping writes, and sends it over a 72-bit credit link on its own 
 command is acknowledged to its port in order. The block has two levels: the top (amx_top, with eight
 32x46 SRAM FIFOs) and one hardened slice (amx_slice) placed eight times.
 
-<img src="runs/top-route-7-routed.png" alt="The routed top (top-route-7), wires on M2 to M7" width="720">
+<img src="runs/top-route-8-routed.png" alt="The routed top (top-route-8), wires on M2 to M7" width="720">
 
-The design is **not signed off**. The slice, built from the changed RTL on its frozen outline with
-its scan chains stitched again in clock-leaf order, passes its whole sign-off (slice-route-7). The
-top, rebuilt with its shift constraints by domain, its rows clear of the starved rails and its
-chains stitched again in clock-leaf order, is routed with zero router violations (top-route-7), and
-its sign-off on that routed database before any ECO fails on setup (-222.0 ps at SS), hold (-22.5 ps
-at FF), slew and capacitance, the port registers' clock spread and clock slew, and throughput. Its
-static drop (2.05% / 1.71%) and its hold buffers (5.51%) now meet their limits. The top's ECO, which
-repairs both modes at both corners on the extraction, has not finished its detailed routing on any
-top (top-route-5 to top-route-7), and the top is to be built again against slice-route-7. Release
-1.0 (tag v1.0) hands off the earlier routed top of top-route-5 before its ECO; the release section
-below gives its verdicts. After the freeze the slice's RTL changed for throughput and two review
-findings (the specification, section RTL freeze): a read into a read bucket full of other addresses
-goes without a table entry, the slice's unused merged acknowledge bit is gone, and generations
-restart at 0 on a link reset.
+The design is **not signed off**. Both levels were built again from the committed files on a new
+build machine (top-route-8). The slice, built from the changed RTL on its frozen outline with its
+scan chains stitched again in clock-leaf order, repeats slice-route-7 exactly and passes its whole
+sign-off. The top, whose global route now repairs slew with the ECO's margins, is routed with zero
+router violations, and its sign-off on that routed database before any ECO fails on setup
+(-231.8 ps at SS), hold (-24.1 ps at FF), slew (55 pins at SS, 206 before the margins), the port
+registers' clock spread and clock slew, throughput, and one M4 spacing violation that its routing
+check and drc find where the flow's router reported none. Its static drop (2.05% / 1.71%), its
+capacitance and its hold buffers (5.52%) meet their limits. The top's ECO, which repairs both modes
+at both corners on the extraction, has not finished its detailed routing on any top (top-route-5 to
+top-route-7) and was not run on this one. Release 1.0 (tag v1.0) hands off the earlier routed top of
+top-route-5 before its ECO; the release section below gives its verdicts. After the freeze the
+slice's RTL changed for throughput and two review findings (the specification, section RTL freeze):
+a read into a read bucket full of other addresses goes without a table entry, the slice's unused
+merged acknowledge bit is gone, and generations restart at 0 on a link reset.
 
 Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um (120,391.6 um2,
 2.77:1), both within the specification's die-area goals.
@@ -31,17 +32,16 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 ## Targets and results
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
-runs/index.rst. The top's routed figures come from top-route-7 (every stage with the flow files of
-2bc7a41), its routed database before any ECO (build/flow/amx_top_preeco, `make route-top-preeco`)
-and its sign-off with the files of d73f4d2 (`signoff run signoff/amx_top.toml -D
-top_run=amx_top_preeco -j 12 --record`, 6,272 s, which wrote runs/signoff.csv). hold-buffers,
-metrics-5, scan-shift-7, views-3 and flat-timing-6 are on the same database; flat-timing-6 reads the
-shift constraints of cd09c4e, whose only change finds a slice's clock pins when the hierarchy is
-timed flat. Rows that name top-route-5 (release 1.0) or top-route-3 (frozen RTL) say so. The slice's
-figures come from slice-route-7 (the flow files of 90ad124, SIGNOFF PASS with `signoff run
-signoff/amx_slice.toml -j 8 --record`); slice-route-6, the released slice, is the one the top of
-top-route-7 was built and signed off against. The rows are judged against the current locked limits
-(top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
+runs/index.rst. The top's routed figures come from top-route-8 (every stage with the flow files of
+5c75da3), its routed database before any ECO (build/flow/amx_top_preeco, `make route-top-preeco`)
+and its sign-off with the same files (`signoff run signoff/amx_top.toml -D top_run=amx_top_preeco
+-j 10 --record`, which wrote runs/signoff.csv). hold-buffers, metrics-6 and scan-shift-8 are on the
+same database. Flat timing and the views were not run on it, so flat-timing-6 and views-3 give those
+of top-route-7, built with the flow files of 2bc7a41 against slice-route-6. Rows that name top-route-5
+(release 1.0) or top-route-3 (frozen RTL) say so. The slice's figures come from slice-route-7 (the
+flow files of 90ad124, SIGNOFF PASS), which the rebuild of top-route-8 repeats with the same figures
+(`make signoff-amx_slice SIGNOFF_FLAGS="-j 4 --record"`, SIGNOFF PASS). The rows are judged against
+the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slice, die-area goals).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,21 +58,21 @@ top-route-7 was built and signed off against. The rows are judged against the cu
 | Slice static IR drop | 0.6% | 0.56% VDD, 0.53% VSS | slice-route-7 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 255.5 ps, 37.2 ps | slice-route-7 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 158.5 ps, 15.8 ps | slice-route-7 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | 555.1 to 690.8 ps, 135.6 ps over the registers, routed before any ECO (missed; 447.7 to 548.5 ps, 100.8 ps at TT and 390.9 to 475.2 ps, 84.3 ps at FF); 530.2 to 688.2 ps to every sink with the SRAM clock pins (views-3); 561.6 to 697.3 ps on top-route-5; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7) | flat-timing-6, views-3, flat-timing-4 |
-| Hold-buffer area per level | 8% of cell area | slice 3.14% (7.29% on slice-route-6); top 5.51% (8,735 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, slice-route-7, top-route-7 |
-| SLVT share | 32% of cells | slice 22.0%, top 19.8% | slice-route-7, metrics-5 |
-| Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf) | CI placement, slice-route-7 |
-| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-5 |
-| Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity; 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-7, top-route-5, top-route-1 |
-| Top setup, extracted, SS | met | -222.0 ps, 965 endpoints, before any ECO (missed; -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of the stopped ECO, on global routes of the edited nets | top-route-7 |
-| Top hold, extracted, SS / TT / FF | met | before any ECO, func -15.2 / -13.3 / -22.5 ps (5 / 17 / 62 endpoints), shift -15.2 / -13.3 / -22.5 ps (6 / 17 / 67) (missed); shift -133.4 / -73.9 / -31.7 ps on top-route-5 before shift mode was timed by domain | top-route-7, top-route-5 |
-| Top slew and capacitance | Liberty limits | before any ECO: 206 pins over 320 ps at SS (worst 427.0 ps in the crossbar; 60 clock-gate enable and scan-enable pins in the hub's windows), 34 at TT and 29 at FF; 1 crossbar output at 46.68 fF against 46.08 (missed) | top-route-7 |
-| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 69.2 ps at SS (9 of 480 over), 133.4 ps at TT on 58 of 11,618 clock pins (missed); 61.1 ps and 175.8 ps on 28 pins on top-route-5 | top-route-7, release-1.0 |
-| Top static IR drop | 2.4% | 2.05% VDD, 1.71% VSS (passes; 4.07% / 7.67% on top-route-5, whose first rails beside the slice row met M5 only in the channels) | top-route-7, ir-band-1 |
-| Top LVS and routing | clean | passed: no router markers, lvs, drc on 244 of 1,218 windows (before any ECO) | top-route-7 |
-| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-7), 72 of 72 top (top-route-7 routed, chains in clock-leaf order, with slice-route-6 and again with slice-route-7) | scan-shift-7 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | top-route-7: 555.1 to 690.8 ps, 135.6 ps over the registers, routed before any ECO (missed; 447.7 to 548.5 ps, 100.8 ps at TT and 390.9 to 475.2 ps, 84.3 ps at FF); 530.2 to 688.2 ps to every sink with the SRAM clock pins (views-3); 561.6 to 697.3 ps on top-route-5; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7); the top's own registers 557.8 to 675.7 ps on top-route-8 (flow extraction) | flat-timing-6, views-3, flat-timing-4, top-route-8 |
+| Hold-buffer area per level | 8% of cell area | slice 3.14% (7.29% on slice-route-6); top 5.52% (8,769 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, slice-route-7, top-route-8 |
+| SLVT share | 32% of cells | slice 22.0%, top 19.9% | slice-route-7, metrics-6 |
+| Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf; 54.9% in a trial without trees below the generation gates, which failed clock slew) | CI placement, slice-route-7, slice-cts-3 |
+| Top channels | at most 12 um | 8.10 to 10.80 um | metrics-6 |
+| Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity (top-route-7 and top-route-8); 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-8, top-route-5, top-route-1 |
+| Top setup, extracted, SS | met | -231.8 ps, 848 endpoints, before any ECO, and cl_ack_tag[1] -25.2 ps against its output budget (missed; -222.0 ps on 965 on top-route-7, -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of top-route-7's stopped ECO, on global routes of the edited nets | top-route-8, top-route-7 |
+| Top hold, extracted, SS / TT / FF | met | before any ECO, func -24.0 / -21.8 / -24.1 ps (5 / 10 / 41 endpoints), shift the same (5 / 10 / 42) (missed); -15.2 / -13.3 / -22.5 ps on top-route-7; shift -133.4 / -73.9 / -31.7 ps on top-route-5 before shift mode was timed by domain | top-route-8, top-route-7, top-route-5 |
+| Top slew and capacitance | Liberty limits | before any ECO: 55 pins over 320 ps at SS (worst 442.5 ps in the register file), 32 at TT and 31 at FF (worst 402.2 ps, window entries' cmd_stored[48] D pins); capacitance passes (missed; 206 / 34 / 29 pins and 1 output at 46.68 fF on top-route-7, before the global route repaired with margins) | top-route-8, top-route-7 |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 68.0 ps at SS (8 of 480 over), 135.04 ps at TT on 50 of 11,618 clock pins (missed); 69.2 ps and 133.4 ps on 58 pins on top-route-7, 61.1 ps and 175.8 ps on 28 pins on top-route-5 | top-route-8, top-route-7, release-1.0 |
+| Top static IR drop | 2.4% | 2.05% VDD, 1.71% VSS (passes, as on top-route-7; 4.07% / 7.67% on top-route-5, whose first rails beside the slice row met M5 only in the channels) | top-route-8, ir-band-1 |
+| Top LVS and routing | clean | no router markers from the flow; lvs passed; the sign-off's routing check and drc both find one M4 spacing violation between VDD and a rejoin net at one spot (missed; top-route-7 passed both) | top-route-8 |
+| Scan shift through every chain | all chains | 8 of 8 slice (slice-route-7 as rebuilt), 72 of 72 top (top-route-8 routed, chains in clock-leaf order) | scan-shift-8 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
-| Flat timing across the hierarchy | met | before the top's ECO: SS setup -291.9 ps (1,066), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF (5 / 18 / 64), shift hold -88.8 / -39.1 / -22.5 ps (545 / 208 / 182; at SS 538 inside the slices, fab_clk into pc_clk D pins) (missed) | flat-timing-6 |
+| Flat timing across the hierarchy | met | top-route-7 before its ECO (not run on top-route-8): SS setup -291.9 ps (1,066), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF (5 / 18 / 64), shift hold -88.8 / -39.1 / -22.5 ps (545 / 208 / 182; at SS 538 inside the slices, fab_clk into pc_clk D pins) (missed) | flat-timing-6 |
 
 ## What is closed and what is open
 
@@ -80,11 +80,13 @@ Closed: the specification, interface and integration notes (doc/), the Murphi mo
 the no-entry read rule and a one-way variant), the RTL of both levels with all 40 SRAMs, the
 testbench with its reference model, coverage and mutants at both levels, the constraints of both
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
-databases. The slice passes its whole sign-off on the changed RTL and its frozen outline
-(slice-route-7, with 3.14% of hold buffers). The top routes globally without overflow and in detail with zero router
-violations (top-route-7). On the routed top the static drop (2.05% / 1.71% against 2.4%) and the
-hold buffers (5.51% against 8%) now meet their limits, and shift mode is timed by domain, each port
-group and scan port counted from its own domain's scan clock (shift-domains-1, top-route-7). The
+databases. Both levels build again from the committed files on a new machine, the slice with the
+same figures (top-route-8). The slice passes its whole sign-off on the changed RTL and its frozen
+outline (slice-route-7, with 3.14% of hold buffers). The top routes globally without overflow and
+in detail with zero router violations (top-route-7, top-route-8). On the routed top the static drop
+(2.05% / 1.71% against 2.4%), the capacitance and the hold buffers (5.52% against 8%) meet their
+limits, and shift mode is timed by domain, each port group and scan port counted from its own
+domain's scan clock (shift-domains-1, top-route-7). The
 hand-off targets write every view an integrator needs (`make views`, record views-3 from
 top-route-7 before its ECO) and the hold-buffer report per level (`make hold-report`, record
 hold-buffers). The project's own checks run with reject cases: scan shift, the four-state
@@ -92,19 +94,22 @@ simulation, flat timing, the metrics, the views and the hold-buffer report.
 
 Open, each with its figure in signoff/pending:
 
-- fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup (-222.0 ps at SS on
-  965 endpoints, top-route-7), port-register spread (69.2 ps against 50) and clock slew (133.4 ps
-  at TT on 58 pins, against 60). Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate
+- fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup (-231.8 ps at SS on
+  848 endpoints, top-route-8, with one output, cl_ack_tag[1], 25.2 ps over its budget),
+  port-register spread (68.0 ps against 50) and clock slew (135.04 ps at TT on 50 pins, against
+  60). Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate
   copies per cluster, a lifted H-tree, bounded clusters, a buffered trunk, a bounded tree over the
   clock gates) bring the tree stage to about 562 to 651 ps across the hierarchy, but on the flow's
   global routes the top's registers spread further (606.6 to 704.2 ps on top-route-7, 620.0 to
   788.9 ps on top-cts-8). No single estimated clock wire fits the routed tree: the trunk and
   H-tree route faster than M3 and the hub's own trees slower than the platform's clock wire, with
   three times the estimated spread (top-cts-8). Balancing leaf by leaf on global routes inside the
-  flow, and bounding the hub's ungated trees, is what remains. The worst setup path runs inside the
-  hub, from a lane's hashed pseudo-channel register into the rejoin marks.
-- hold at the top: -15.2 / -13.3 / -22.5 ps at SS / TT / FF in both modes (5 to 67 endpoints, scan
-  hops and window entries), before any ECO (top-route-7). Shift hold was -133.4 ps on top-route-5.
+  flow, and bounding the hub's ungated trees, is what remains. The worst setup path on top-route-8
+  runs from a hub window's launch register through the crossbar into slice 7's command input,
+  launched at 668.1 ps of clock and captured at the slice's pin at 323.9 ps.
+- hold at the top: -24.0 / -21.8 / -24.1 ps at SS / TT / FF in both modes (5 to 42 endpoints, scan
+  hops such as a port register into a rejoin tag's scan input), before any ECO (top-route-8;
+  -15.2 / -13.3 / -22.5 ps on top-route-7). Shift hold was -133.4 ps on top-route-5.
 - the top's ECO. Its repairs run (on top-route-7: repair_design with margins, 2,345 threshold
   swaps taking setup on the edited nets' global routes to -155.0 ps, 414 hold buffers in both
   modes), but no ECO has finished its detailed routing. top-route-5's went 48,778 to 3,604
@@ -113,19 +118,30 @@ Open, each with its figure in signoff/pending:
   restarted, and stood at 34,002 after it and 27,621 halfway through the second, when it was
   stopped so that the sign-off run could finish in the session. The router's first pass reroutes far
   more than the 729 edited nets, although the others keep their wires; every net still carries a
-  guide from the incremental global route, and whether that is the cause was not read.
-- the top's slew (206 pins over 320 ps at SS, worst 427.0 ps in the crossbar; 60 of them clock-gate
-  enable and scan-enable pins in the hub's windows, the only ones over at TT and FF) and
-  capacitance (1 crossbar output at 46.68 fF against 46.08), before any ECO (top-route-7). The
-  flow repairs both on estimates; the ECO that repairs them on the extraction does not route.
-- flat timing across the routed hierarchy (flat-timing-6, top-route-7 before any ECO): setup
+  guide from the incremental global route, and whether that is the cause was not read. The ECO was
+  not run on top-route-8.
+- the top's routing: the sign-off's routing check finds one M4 spacing and end-of-line keep-out
+  violation between VDD and u_hub/u_rejoin/net17101 at (389.884, 159.009) um, in the hub's lowest
+  rows, where the flow's detailed routing ended with zero violations (top-route-8). drc fails on
+  the same spot (M4.S.1, two markers). top-route-7 passed both checks. The cause was not read, and
+  no ECO was run on it
+- the top's slew: 55 pins over 320 ps at SS (worst 442.5 ps in the register file), 32 at TT and 31
+  at FF (worst the D pins of window entries' cmd_stored[48], 402.2 ps), before any ECO
+  (top-route-8). The global route's repair now takes the ECO's margins, which took the SS count from
+  206 and cleared the one capacitance miss of top-route-7. The pins over at TT and FF were not read
+  further.
+- flat timing across the routed hierarchy (flat-timing-6, top-route-7 before any ECO; not run on
+  top-route-8): setup
   -291.9 ps at SS (1,066 endpoints), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF, and shift
   hold -88.8 / -39.1 / -22.5 ps, at SS 538 of the 545 misses inside the slices on the link
   transmitter's pc_clk D pins fed from fab_clk registers (design review C2)
 - the slice's utilization, 57.3% routed against the floorplan's 53% (at most 55%). Its chains are
   now stitched again leaf by leaf after the tree, which took its hold buffers from 7.29% to 3.14%
   and its utilization from 59.4% (slice-cts-2, slice-route-7). What remains over 55% (193 um2) is
-  mostly the register clock tree, 1,199 BUFx12 of its 1,320 buffers, and timing repair
+  mostly the register clock tree, 1,199 BUFx12 of its 1,320 buffers, and timing repair. Of three
+  trials on that tree (slice-cts-3), leaving the 256 generation gates to drive their eight registers
+  each takes the slice to 54.9%, but the gates' clock slew (113.75 ps at TT against 60) fails its
+  sign-off and their registers reach 281.2 ps against the slice's 260 ps share, so it is not kept
 - throughput (6.2059 against 6.4, the lowest of 1,024 draws at 30% writes, workload-1): writes into
   full write buckets still replay and stall a slice, and with it every port's rejoin slots
   (runs/bench-workload.rst). The rate falls as the write share rises, to 5.9355 in the worst of 256
@@ -142,14 +158,8 @@ Open, each with its figure in signoff/pending:
   Liberty), the scan output of a chain that ends in a slice cannot be traced to its scan clock and
   the SDC stops with an error, as CI's early check did at 2bc7a41. CI now gives that check views of
   the placed slice (make early-slice-views), so the SDC was left as it is
-- the top's databases were built with the flow files of 2bc7a41 against slice-route-6. Since then
-  the slice's tree stage and the re-stitch procedure, which the top's tree stage shares, changed
-  (90ad124), and the slice was rebuilt with them (slice-route-7), so the top must be built again
-  against the new slice's views. The shift constraints changed since only in how a register's clock
-  pin is traced to its scan clock when the hierarchy is timed flat (the walk goes on out of a slice
-  through its port), which the sign-off's hierarchical timing never meets; the sign-off's slack
-  group run again with them on the same database gives the same figures, endpoint counts and worst
-  paths (top-route-7). Since every stage hashes the SDC, the next `make route-top` rebuilds the top
+- the hand-off views (views-3) and flat timing (flat-timing-6) are of top-route-7, built against
+  slice-route-6; neither was run on top-route-8
 - two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
   8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
   tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
@@ -166,7 +176,7 @@ Open, each with its figure in signoff/pending:
 
 Release 1.0 (tag v1.0) hands off the routed slice of slice-route-6 and the routed top of top-route-5
 before its ECO (the work folders build/flow/amx_slice and build/flow/amx_top_preeco, which now hold
-slice-route-7 and top-route-7), with their views (views-2), the hold-buffer report (hold-buffers as
+slice-route-7 and top-route-8), with their views (views-2), the hold-buffer report (hold-buffers as
 of the tag) and the integration notes (doc/integration.rst). The slice is signed off; the top is
 not, and every item open then stays open with its figure and cause in signoff/pending. Its sign-off,
 from a clean checkout of 255bd4c (the commits after it up to the release change records, docs, the
