@@ -160,6 +160,9 @@ and levels. Against top-route-7's sign-off:
 The margins at global route took the slew pins at SS from 206 to 55, and the one capacitance miss
 went with them. The pins over at TT and FF are now the D pins of the hub windows' cmd_stored[48]
 (402.2 ps at TT) and were not read further. The routing check and drc both fail on one spot in
-the hub's lowest rows, where the router's own count ended at zero. Its cause was not read, and the
-ECO that would reroute it does not converge on this top, so it is listed as open. Setup and hold
+the hub's lowest rows, where the router's own count ended at zero. Read from the database, the M4
+wire of u_hub/u_rejoin/net17101 at y 158.988 um (x 389.637 to 390.537, 24 nm wide) passes 7 nm below
+the M4 landing of VDD's via stack from the M5 strap at x 389.77 to 389.89 um down to the rail at
+y 159.03 um, which starts at y 159.007 um. Why the router did not count it was not read, and the ECO
+that would reroute it does not converge on this top, so it is listed as open. Setup and hold
 move by about 10 ps against top-route-7 with the same structure of paths.

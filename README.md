@@ -123,8 +123,9 @@ Open, each with its figure in signoff/pending:
 - the top's routing: the sign-off's routing check finds one M4 spacing and end-of-line keep-out
   violation between VDD and u_hub/u_rejoin/net17101 at (389.884, 159.009) um, in the hub's lowest
   rows, where the flow's detailed routing ended with zero violations (top-route-8). drc fails on
-  the same spot (M4.S.1, two markers). top-route-7 passed both checks. The cause was not read, and
-  no ECO was run on it
+  the same spot (M4.S.1, two markers). The net's M4 wire there passes 7 nm from the M4 landing of a
+  VDD via stack from an M5 strap down to the rail, against 24 nm. Why the router did not count it
+  was not read, and no ECO was run on it. top-route-7 passed both checks
 - the top's slew: 55 pins over 320 ps at SS (worst 442.5 ps in the register file), 32 at TT and 31
   at FF (worst the D pins of window entries' cmd_stored[48], 402.2 ps), before any ECO
   (top-route-8). The global route's repair now takes the ECO's margins, which took the SS count from
