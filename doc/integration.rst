@@ -290,10 +290,13 @@ The management domain drives the four-phase protocol of the interface specificat
 Register port, on cfg_clk. reg_addr, reg_write and reg_wdata must stay stable from the rise of
 reg_req until reg_ack rises, and a new request starts only after reg_ack has fallen. While fab_clk
 runs and its logic is out of reset, reg_ack rises at the fourth cfg_clk edge that samples reg_req
-high, within five cfg_clk cycles of the request at the frequencies of section Clocks, where the
-fab_clk side answers within one cfg_clk period. The port has no time-out. The hash is changed in
-this order: CTRL.enable is written to 0, STATUS is read until idle is 1, the masks are written, and
-CTRL.enable is written to 1. The register map is given in the interface specification.
+high, and no earlier than the sixth cfg_clk edge that samples cfg_rst_n high, since cfg_rst_n
+reaches the port's cfg_clk flops through two synchronizer flops. That is within five cfg_clk cycles
+of the request, or of the first cfg_clk edge after cfg_rst_n is released when the request comes
+before that edge, at the frequencies of section Clocks, where the fab_clk side answers within one
+cfg_clk period. The port has no time-out. The hash is changed in this order: CTRL.enable is written
+to 0, STATUS is read until idle is 1, the masks are written, and CTRL.enable is written to 1. The
+register map is given in the interface specification.
 
 Scheduler obligations
 ---------------------
