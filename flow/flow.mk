@@ -84,21 +84,25 @@ TOP_PREECO_RESULTS = $(TOP_PREECO)/results/asap7/amx_top/base
 TOP_PREECO_REPORTS = $(TOP_PREECO)/reports/asap7/amx_top/base
 final-top-preeco:
 	mkdir -p $(TOP_PREECO_RESULTS) $(TOP_PREECO_REPORTS)
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_PREECO_RESULTS)/5_3_eco.odb
-	cp $(TOP_RESULTS)/1_2_yosys_linked.v $(TOP_PREECO_RESULTS)/
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/1_2_yosys_linked.v $(TOP_PREECO_RESULTS)/
 	cp build/flow/amx_top/reports/asap7/amx_top/base/5_2_route_drc.rpt $(TOP_PREECO_REPORTS)/
+	rm -f $(TOP_PREECO_RESULTS)/5_3_eco.odb $(TOP_PREECO_REPORTS)/5_3_eco_drc.rpt
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(TOP_CORES) REROUTE_LIST=flow/amx_top/reroute.txt run RUN_SCRIPT=flow/scripts/top_route_fix.tcl \
+	  RUN_LOG_NAME_STEM=route_fix
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
 	  NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=final
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/amx_top/config.mk WORK_HOME=$(TOP_PREECO) \
 	  "ADDITIONAL_LEFS=$(TOP_GDS_LEFS)" ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 
 # The top's routed database before its ECO, routed and finished in its own work
-# folder. The final stage and GDS run again only when the content of their
-# inputs changes: the routed database, the netlist, the final stage's scripts,
-# the settings, the SDC and the slice's GDS.
+# folder, with the nets of flow/amx_top/reroute.txt routed again. The reroute,
+# final stage and GDS run again only when the content of their inputs changes:
+# the routed database, the netlist, the list, the reroute's and final stage's
+# scripts, the settings, the SDC and the slice's GDS.
 PREECO_INPUTS = $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/1_2_yosys_linked.v flow/amx_top/config.mk \
   $(sort $(wildcard constraints/amx_top*.sdc)) $(addprefix flow/scripts/,final.tcl open.tcl reports.tcl route_timing.tcl) \
-  $(SLICE_RESULTS)/6_final.gds
+  $(addprefix flow/scripts/,top_route_fix.tcl top_route_limit.tcl) flow/amx_top/reroute.txt $(SLICE_RESULTS)/6_final.gds
 .PHONY: route-top-preeco route-top-eco
 route-top-preeco: views-slice
 	$(TOP_FLOW) detail_route "DONT_USE_CELLS=$(FLOW_DONT_USE)" NUM_CORES=$(TOP_CORES)
