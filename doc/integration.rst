@@ -184,8 +184,9 @@ to 46 ps, so clock planning must use the figures below.
 
 Against the statement of work's 600 ps of insertion and 100 ps of skew across the hierarchy, the
 block misses both: 703.6 ps and 167.2 ps at SS (views-2; 688.2 ps and 158.0 ps on the rebuilt top
-of top-route-7, views-3; 915.4 ps and 311.2 ps on top-route-3). Sign-off also reads a 151.2 ps spread of fab_clk over
-the port registers at SS (top-route-3), and the listed open items of the README give the cause.
+of top-route-7, views-3; 680.0 ps and 168.2 ps on route-fix-1, views-4; 915.4 ps and 311.2 ps on
+top-route-3). Sign-off also reads a 151.2 ps spread of fab_clk over the port registers at SS
+(top-route-3), and the listed open items of the README give the cause.
 
 The port budgets below count from the mean clock arrival at the top's own registers, given in the
 last column. The chip's registers at the far end of the client and register ports must therefore be
