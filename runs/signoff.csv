@@ -23,11 +23,11 @@ amx_top,core_area_um2,119544
 amx_top,die_area_um2,120392
 amx_top,excepted_endpoints,562
 amx_top,exceptions,15
-amx_top,hold_slack_ns,-0.024064
+amx_top,hold_slack_ns,-0.024072
 amx_top,max_delays_ns,1.6
 amx_top,period_ns,1
 amx_top,power_mw,393.614
-amx_top,setup_slack_ns,-0.231804
+amx_top,setup_slack_ns,-0.231095
 amx_top,synth_cells,62894
 amx_top,timed_endpoints,51210
-amx_top,wire_length_um,900255
+amx_top,wire_length_um,900258

@@ -14,11 +14,12 @@ The design is **not signed off**. Both levels were built again from the committe
 build machine (top-route-8). The slice, built from the changed RTL on its frozen outline with its
 scan chains stitched again in clock-leaf order, repeats slice-route-7 exactly and passes its whole
 sign-off. The top, whose global route now repairs slew with the ECO's margins, is routed with zero
-router violations, and its sign-off on that routed database before any ECO fails on setup
-(-231.8 ps at SS), hold (-24.1 ps at FF), slew (55 pins at SS, 206 before the margins), the port
-registers' clock spread and clock slew, throughput, and one M4 spacing violation that its routing
-check and drc find where the flow's router reported none. Its static drop (2.05% / 1.71%), its
-capacitance and its hold buffers (5.52%) meet their limits. The top's ECO, which repairs both modes
+router violations. One M4 spacing spot that the top's sign-off found there, where the flow's router
+had counted none, is gone since 185 nets are routed again on the routed database (route-fix-1), and
+the top's routing and drc checks pass. Its sign-off on that database before any ECO fails on setup
+(-231.1 ps at SS), hold (-24.1 ps at FF), slew (55 pins at SS, 206 before the margins), the port
+registers' clock spread and clock slew, and throughput, each on the pending list. Its static drop
+(2.05% / 1.71%), its capacitance and its hold buffers (5.52%) meet their limits. The top's ECO, which repairs both modes
 at both corners on the extraction, has not finished its detailed routing on any top (top-route-5 to
 top-route-7) and was not run on this one. Release 1.0 (tag v1.0) hands off the earlier routed top of
 top-route-5 before its ECO; the release section below gives its verdicts. After the freeze the
@@ -33,11 +34,11 @@ Frozen outlines: slice 60.048 x 140.94 um (8,463.2 um2), top 577.584 x 208.44 um
 
 Each figure names the run that gave it; the records are in runs/ and the run table in
 runs/index.rst. The top's routed figures come from top-route-8 (every stage with the flow files of
-5c75da3), its routed database before any ECO (build/flow/amx_top_preeco, `make route-top-preeco`)
-and its sign-off with the same files (`signoff run signoff/amx_top.toml -D top_run=amx_top_preeco
--j 10 --record`, which wrote runs/signoff.csv). hold-buffers, metrics-6 and scan-shift-8 are on the
-same database. Flat timing and the views were not run on it, so flat-timing-6 and views-3 give those
-of top-route-7, built with the flow files of 2bc7a41 against slice-route-6. Rows that name top-route-5
+5c75da3) and route-fix-1: its routed database before any ECO with the nets of
+flow/amx_top/reroute.txt routed again (build/flow/amx_top_preeco, `make route-top-preeco` with the
+files of 7ecbed7) and its sign-off (`signoff run signoff/amx_top.toml -D top_run=amx_top_preeco -j 10
+--record`, which wrote runs/signoff.csv). hold-buffers, metrics-6, scan-shift-8 and flat-timing-7 are
+on top-route-8's database before the reroute, and views-4 on route-fix-1's. Rows that name top-route-5
 (release 1.0) or top-route-3 (frozen RTL) say so. The slice's figures come from slice-route-7 (the
 flow files of 90ad124, SIGNOFF PASS), which the rebuild of top-route-8 repeats with the same figures
 (`make signoff-amx_slice SIGNOFF_FLAGS="-j 4 --record"`, SIGNOFF PASS). The rows are judged against
@@ -58,21 +59,21 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Slice static IR drop | 0.6% | 0.56% VDD, 0.53% VSS | slice-route-7 |
 | Slice fab_clk insertion and skew | 260 ps, 100 ps | 255.5 ps, 37.2 ps | slice-route-7 |
 | pc_clk insertion and skew within the slice | 350 ps, 80 ps | 158.5 ps, 15.8 ps | slice-route-7 |
-| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | top-route-7: 555.1 to 690.8 ps, 135.6 ps over the registers, routed before any ECO (missed; 447.7 to 548.5 ps, 100.8 ps at TT and 390.9 to 475.2 ps, 84.3 ps at FF); 530.2 to 688.2 ps to every sink with the SRAM clock pins (views-3); 561.6 to 697.3 ps on top-route-5; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7); the top's own registers 557.8 to 675.7 ps on top-route-8 (flow extraction) | flat-timing-6, views-3, flat-timing-4, top-route-8 |
+| fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | top-route-8: 536.2 to 674.3 ps, 138.2 ps over the registers, routed before any ECO (missed; 430.2 to 540.2 ps, 110.0 ps at TT and 374.0 to 466.1 ps, 92.1 ps at FF); 511.8 to 680.0 ps to every sink with the SRAM clock pins (views-4, route-fix-1); 555.1 to 690.8 ps on top-route-7; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7) | flat-timing-7, views-4, flat-timing-6, top-route-7 |
 | Hold-buffer area per level | 8% of cell area | slice 3.14% (7.29% on slice-route-6); top 5.52% (8,769 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, slice-route-7, top-route-8 |
 | SLVT share | 32% of cells | slice 22.0%, top 19.9% | slice-route-7, metrics-6 |
 | Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf; 54.9% in a trial without trees below the generation gates, which failed clock slew) | CI placement, slice-route-7, slice-cts-3 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-6 |
 | Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity (top-route-7 and top-route-8); 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-8, top-route-5, top-route-1 |
-| Top setup, extracted, SS | met | -231.8 ps, 848 endpoints, before any ECO, and cl_ack_tag[1] -25.2 ps against its output budget (missed; -222.0 ps on 965 on top-route-7, -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of top-route-7's stopped ECO, on global routes of the edited nets | top-route-8, top-route-7 |
-| Top hold, extracted, SS / TT / FF | met | before any ECO, func -24.0 / -21.8 / -24.1 ps (5 / 10 / 41 endpoints), shift the same (5 / 10 / 42) (missed); -15.2 / -13.3 / -22.5 ps on top-route-7; shift -133.4 / -73.9 / -31.7 ps on top-route-5 before shift mode was timed by domain | top-route-8, top-route-7, top-route-5 |
-| Top slew and capacitance | Liberty limits | before any ECO: 55 pins over 320 ps at SS (worst 442.5 ps in the register file), 32 at TT and 31 at FF (worst 402.2 ps, window entries' cmd_stored[48] D pins); capacitance passes (missed; 206 / 34 / 29 pins and 1 output at 46.68 fF on top-route-7, before the global route repaired with margins) | top-route-8, top-route-7 |
-| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 68.0 ps at SS (8 of 480 over), 135.04 ps at TT on 50 of 11,618 clock pins (missed); 69.2 ps and 133.4 ps on 58 pins on top-route-7, 61.1 ps and 175.8 ps on 28 pins on top-route-5 | top-route-8, top-route-7, release-1.0 |
+| Top setup, extracted, SS | met | -231.1 ps, 850 endpoints, before any ECO, and cl_ack_tag[1] -25.4 ps against its output budget (missed; -231.8 ps on 848 before the reroute, -222.0 ps on 965 on top-route-7, -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of top-route-7's stopped ECO, on global routes of the edited nets | route-fix-1, top-route-8, top-route-7 |
+| Top hold, extracted, SS / TT / FF | met | before any ECO, func -24.0 / -21.8 / -24.1 ps (5 / 10 / 41 endpoints), shift the same (5 / 10 / 42) (missed; the same before the reroute); -15.2 / -13.3 / -22.5 ps on top-route-7; shift -133.4 / -73.9 / -31.7 ps on top-route-5 before shift mode was timed by domain | route-fix-1, top-route-8, top-route-7, top-route-5 |
+| Top slew and capacitance | Liberty limits | before any ECO: 55 pins over 320 ps at SS (worst 445.3 ps in the register file, 442.5 ps before the reroute), 32 at TT and 31 at FF (worst 402.5 ps, window entries' cmd_stored[48] D pins); capacitance passes (missed; 206 / 34 / 29 pins and 1 output at 46.68 fF on top-route-7, before the global route repaired with margins) | route-fix-1, top-route-8, top-route-7 |
+| Top port-register clock spread and clock slew | 50 ps, 60 ps at TT | 68.1 ps at SS (8 of 480 over), 135.05 ps at TT on 50 of 11,618 clock pins (missed; 68.0 ps and 135.04 ps before the reroute); 69.2 ps and 133.4 ps on 58 pins on top-route-7, 61.1 ps and 175.8 ps on 28 pins on top-route-5 | route-fix-1, top-route-8, top-route-7, release-1.0 |
 | Top static IR drop | 2.4% | 2.05% VDD, 1.71% VSS (passes, as on top-route-7; 4.07% / 7.67% on top-route-5, whose first rails beside the slice row met M5 only in the channels) | top-route-8, ir-band-1 |
-| Top LVS and routing | clean | no router markers from the flow; lvs passed; the sign-off's routing check and drc both find one M4 spacing violation between VDD and a rejoin net at one spot (missed; top-route-7 passed both) | top-route-8 |
+| Top LVS and routing | clean | no router markers from the flow; lvs, routing and drc pass with the 185 nets of flow/amx_top/reroute.txt routed again (drc on 244 of the 1,218 windows); before the reroute the sign-off's routing check and drc both found one M4 spacing violation between VDD and a rejoin net | route-fix-1, top-route-8 |
 | Scan shift through every chain | all chains | 8 of 8 slice (slice-route-7 as rebuilt), 72 of 72 top (top-route-8 routed, chains in clock-leaf order) | scan-shift-8 |
 | Four-state simulation | no unknown after reset | 42 of 42 | fourstate-1 |
-| Flat timing across the hierarchy | met | top-route-7 before its ECO (not run on top-route-8): SS setup -291.9 ps (1,066), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF (5 / 18 / 64), shift hold -88.8 / -39.1 / -22.5 ps (545 / 208 / 182; at SS 538 inside the slices, fab_clk into pc_clk D pins) (missed) | flat-timing-6 |
+| Flat timing across the hierarchy | met | top-route-8 before its ECO and before the reroute: SS setup -289.3 ps (936), func hold -26.9 / -24.6 / -26.3 ps at SS / TT / FF (5 / 11 / 42), shift hold -90.9 / -42.1 / -26.3 ps (595 / 324 / 133; at SS 588 inside the slices, fab_clk into pc_clk D pins) (missed; top-route-7: -291.9 ps setup, -88.8 ps shift hold at SS) | flat-timing-7, flat-timing-6 |
 
 ## What is closed and what is open
 
@@ -83,21 +84,23 @@ levels by mode, and the flow of both levels from synthesis to GDS with scripted 
 databases. Both levels build again from the committed files on a new machine, the slice with the
 same figures (top-route-8). The slice passes its whole sign-off on the changed RTL and its frozen
 outline (slice-route-7, with 3.14% of hold buffers). The top routes globally without overflow and
-in detail with zero router violations (top-route-7, top-route-8). On the routed top the static drop
+in detail with zero router violations (top-route-7, top-route-8), and with the nets of
+flow/amx_top/reroute.txt routed again on the routed database its routing and drc checks pass
+(route-fix-1). On the routed top the static drop
 (2.05% / 1.71% against 2.4%), the capacitance and the hold buffers (5.52% against 8%) meet their
 limits, and shift mode is timed by domain, each port group and scan port counted from its own
 domain's scan clock (shift-domains-1, top-route-7). The
-hand-off targets write every view an integrator needs (`make views`, record views-3 from
-top-route-7 before its ECO) and the hold-buffer report per level (`make hold-report`, record
+hand-off targets write every view an integrator needs (`make views`, record views-4 from
+route-fix-1) and the hold-buffer report per level (`make hold-report`, record
 hold-buffers). The project's own checks run with reject cases: scan shift, the four-state
 simulation, flat timing, the metrics, the views and the hold-buffer report.
 
 Open, each with its figure in signoff/pending:
 
-- fab_clk across the hierarchy (600 ps and 100 ps at SS) and the top's setup (-231.8 ps at SS on
-  848 endpoints, top-route-8, with one output, cl_ack_tag[1], 25.2 ps over its budget),
-  port-register spread (68.0 ps against 50) and clock slew (135.04 ps at TT on 50 pins, against
-  60). Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate
+- fab_clk across the hierarchy (600 ps and 100 ps at SS; 536.2 to 674.3 ps, flat-timing-7) and the
+  top's setup (-231.1 ps at SS on 850 endpoints, route-fix-1, with one output, cl_ack_tag[1],
+  25.4 ps over its budget), port-register spread (68.1 ps against 50) and clock slew (135.05 ps at
+  TT on 50 pins, against 60). Four redesigns of the top's tree (top-cts-4 to top-cts-8: gate
   copies per cluster, a lifted H-tree, bounded clusters, a buffered trunk, a bounded tree over the
   clock gates) bring the tree stage to about 562 to 651 ps across the hierarchy, but on the flow's
   global routes the top's registers spread further (606.6 to 704.2 ps on top-route-7, 620.0 to
@@ -108,8 +111,8 @@ Open, each with its figure in signoff/pending:
   runs from a hub window's launch register through the crossbar into slice 7's command input,
   launched at 668.1 ps of clock and captured at the slice's pin at 323.9 ps.
 - hold at the top: -24.0 / -21.8 / -24.1 ps at SS / TT / FF in both modes (5 to 42 endpoints, scan
-  hops such as a port register into a rejoin tag's scan input), before any ECO (top-route-8;
-  -15.2 / -13.3 / -22.5 ps on top-route-7). Shift hold was -133.4 ps on top-route-5.
+  hops such as a port register into a rejoin tag's scan input), before any ECO (top-route-8 and
+  route-fix-1; -15.2 / -13.3 / -22.5 ps on top-route-7). Shift hold was -133.4 ps on top-route-5.
 - the top's ECO. Its repairs run (on top-route-7: repair_design with margins, 2,345 threshold
   swaps taking setup on the edited nets' global routes to -155.0 ps, 414 hold buffers in both
   modes), but no ECO has finished its detailed routing. top-route-5's went 48,778 to 3,604
@@ -119,23 +122,19 @@ Open, each with its figure in signoff/pending:
   stopped so that the sign-off run could finish in the session. The router's first pass reroutes far
   more than the 729 edited nets, although the others keep their wires; every net still carries a
   guide from the incremental global route, and whether that is the cause was not read. The ECO was
-  not run on top-route-8.
-- the top's routing: the sign-off's routing check finds one M4 spacing and end-of-line keep-out
-  violation between VDD and u_hub/u_rejoin/net17101 at (389.884, 159.009) um, in the hub's lowest
-  rows, where the flow's detailed routing ended with zero violations (top-route-8). drc fails on
-  the same spot (M4.S.1, two markers). The net's M4 wire there passes 7 nm from the M4 landing of a
-  VDD via stack from an M5 strap down to the rail, against 24 nm. Why the router did not count it
-  was not read, and no ECO was run on it. top-route-7 passed both checks
-- the top's slew: 55 pins over 320 ps at SS (worst 442.5 ps in the register file), 32 at TT and 31
-  at FF (worst the D pins of window entries' cmd_stored[48], 402.2 ps), before any ECO
-  (top-route-8). The global route's repair now takes the ECO's margins, which took the SS count from
+  not run on top-route-8. A router session that opens the routed top stops on DRT-1231 at a
+  scan-enable pin of a hub window whose net keeps its wires, with no edit at all (route-fix-1); the
+  reroute gets past it by routing the windows' scan-enable nets again, and the ECO's routing, which
+  stopped on such a pin on top-route-7, does not do so yet.
+- the top's slew: 55 pins over 320 ps at SS (worst 445.3 ps in the register file), 32 at TT and 31
+  at FF (worst the D pins of window entries' cmd_stored[48], 402.5 ps), before any ECO
+  (route-fix-1; 442.5 ps and 402.2 ps on top-route-8). The global route's repair now takes the ECO's margins, which took the SS count from
   206 and cleared the one capacitance miss of top-route-7. The pins over at TT and FF were not read
   further.
-- flat timing across the routed hierarchy (flat-timing-6, top-route-7 before any ECO; not run on
-  top-route-8): setup
-  -291.9 ps at SS (1,066 endpoints), func hold -17.9 / -15.9 / -22.5 ps at SS / TT / FF, and shift
-  hold -88.8 / -39.1 / -22.5 ps, at SS 538 of the 545 misses inside the slices on the link
-  transmitter's pc_clk D pins fed from fab_clk registers (design review C2)
+- flat timing across the routed hierarchy (flat-timing-7, top-route-8 before any ECO and before the
+  reroute): setup -289.3 ps at SS (936 endpoints), func hold -26.9 / -24.6 / -26.3 ps at SS / TT /
+  FF, and shift hold -90.9 / -42.1 / -26.3 ps, at SS 588 of the 595 misses inside the slices on the
+  link transmitter's pc_clk D pins fed from fab_clk registers (design review C2)
 - the slice's utilization, 57.3% routed against the floorplan's 53% (at most 55%). Its chains are
   now stitched again leaf by leaf after the tree, which took its hold buffers from 7.29% to 3.14%
   and its utilization from 59.4% (slice-cts-2, slice-route-7). What remains over 55% (193 um2) is
@@ -159,8 +158,8 @@ Open, each with its figure in signoff/pending:
   Liberty), the scan output of a chain that ends in a slice cannot be traced to its scan clock and
   the SDC stops with an error, as CI's early check did at 2bc7a41. CI now gives that check views of
   the placed slice (make early-slice-views), so the SDC was left as it is
-- the hand-off views (views-3) and flat timing (flat-timing-6) are of top-route-7, built against
-  slice-route-6; neither was run on top-route-8
+- flat timing (flat-timing-7) ran on top-route-8's database before the reroute of route-fix-1,
+  whose 185 rerouted nets it does not see; the views (views-4) are of route-fix-1
 - two failures of the release run that the run at 5ab1323 on the same database did not have. rtl:
   8 of 730 outputs (cl_ack_valid) differ and 72 registers' next states were left undecided, the
   tool naming 8 RTL registers cl_ack_valid without a partner in the netlist. levels: the top's run
@@ -224,8 +223,8 @@ installs what it needs and calls it.
 
 Flow targets: `make synth-slice`, `place-slice`, `cts-slice`, `route-slice`, `views-slice`,
 `synth-top`, `place-top`, `cts-top`, `route-top` (`make -o views-slice route-top` keeps the slice as
-built), `route-top-preeco` (the top routed, then its final stage and GDS before the ECO in
-build/flow/amx_top_preeco, run again only when their inputs' content changes; `final-top-preeco`
+built), `route-top-preeco` (the top routed, then the nets of flow/amx_top/reroute.txt routed
+again, its final stage and GDS before the ECO in build/flow/amx_top_preeco, run again only when their inputs' content changes; `final-top-preeco`
 runs them unconditionally), `fp-check`. Each
 stage runs again when the content of its inputs changes (flow/run_stages.py).
 Throughput: `make -j6 workload` runs the bench's workload test at run seeds 1 to 32, 32 draws of
