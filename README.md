@@ -62,7 +62,7 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | fab_clk insertion and skew across the hierarchy, SS | 600 ps, 100 ps | top-route-8: 536.2 to 674.3 ps, 138.2 ps over the registers, routed before any ECO (missed; 430.2 to 540.2 ps, 110.0 ps at TT and 374.0 to 466.1 ps, 92.1 ps at FF); 511.8 to 680.0 ps to every sink with the SRAM clock pins (views-4, route-fix-1); 555.1 to 690.8 ps on top-route-7; 562.1 to 650.7 ps, 88.6 ps at the tree stage (top-route-7) | flat-timing-7, views-4, flat-timing-6, top-route-7 |
 | Hold-buffer area per level | 8% of cell area | slice 3.14% (7.29% on slice-route-6); top 5.52% (8,769 buffers, all from the tree stage, chains in clock-leaf order), against 10.03% on top-route-5 and 16.33% after top-route-3's ECO | hold-buffers, slice-route-7, top-route-8 |
 | SLVT share | 32% of cells | slice 22.0%, top 19.9% | slice-route-7, metrics-6 |
-| Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf; 54.9% in a trial without trees below the generation gates, which failed clock slew) | CI placement, slice-route-7, slice-cts-3 |
+| Slice utilization (floorplan target) | 53% | 52.0% placed, 57.3% routed (missed; 59.4% on slice-route-6, before its chains were stitched again leaf by leaf; 54.9% in a trial without trees below the generation gates, which failed clock slew; 54.83% with those gates as ICGx5, passing every sign-off check but record, in a trial not on main) | CI placement, slice-route-7, slice-cts-3, slice-cts-4 |
 | Top channels | at most 12 um | 8.10 to 10.80 um | metrics-6 |
 | Top global-route overflow | none | 0 with the FIFOs upright and M6 at its whole capacity (top-route-7 and top-route-8); 147 after thirty rounds with the platform's M6 reserve, 532 to 820 earlier, all over the fourth port FIFO | top-route-8, top-route-5, top-route-1 |
 | Top setup, extracted, SS | met | -231.1 ps, 850 endpoints, before any ECO, and cl_ack_tag[1] -25.4 ps against its output budget (missed; -231.8 ps on 848 before the reroute, -222.0 ps on 965 on top-route-7, -211.8 ps on 771 on top-route-5); -155.0 ps after the threshold swaps of top-route-7's stopped ECO, on global routes of the edited nets | route-fix-1, top-route-8, top-route-7 |
@@ -141,7 +141,12 @@ Open, each with its figure in signoff/pending:
   mostly the register clock tree, 1,199 BUFx12 of its 1,320 buffers, and timing repair. Of three
   trials on that tree (slice-cts-3), leaving the 256 generation gates to drive their eight registers
   each takes the slice to 54.9%, but the gates' clock slew (113.75 ps at TT against 60) fails its
-  sign-off and their registers reach 281.2 ps against the slice's 260 ps share, so it is not kept
+  sign-off and their registers reach 281.2 ps against the slice's 260 ps share, so it is not kept.
+  With those gates swapped to ICGx5 before the tree and slew repaired on the extraction in the ECO
+  (slice-cts-4, a worktree trial), the slice reads 54.83% and its sign-off passes every check but
+  record, whose cell area and wire length moved (clock slew 30.96 ps at TT, setup +10.8 ps). It is
+  not on main: the top must be built again from its tree stage against its views, which did not fit
+  in the session, and its generation registers still reach 277.2 ps against the 260 ps share
 - throughput (6.2059 against 6.4, the lowest of 1,024 draws at 30% writes, workload-1): writes into
   full write buckets still replay and stall a slice, and with it every port's rejoin slots
   (runs/bench-workload.rst). The rate falls as the write share rises, to 5.9355 in the worst of 256
