@@ -9,7 +9,7 @@ judges the result.
 Diagnosis
 ---------
 
-Sessions outside the flow (openroad, 6 threads) on top-route-8's 5_2_route.odb:
+Sessions outside the flow (openroad, 4 to 8 threads) on top-route-8's 5_2_route.odb:
 
 * The router's checker on a 4 x 4 um box around the spot finds the two markers that sign-off
   reported (Metal Spacing and Lef58EolKeepOut on M4, VDD and net17101), so the spot is in the flow's
@@ -36,8 +36,12 @@ The flow change (7ecbed7)
 build/flow/amx_top_preeco. It takes the wires off the nets named in flow/amx_top/reroute.txt, routes
 again with every other net's wires kept (the iteration limit of top_route_limit.tcl), takes a
 further net's wires off and routes again on each DRT-1231 (at most ten attempts, each after the
-first reading the access points that the first wrote), places the fill cells again and fails on any
-net left without wires. The list names net17101 and the nets of the SE pins of the hub's windows
+first with ``-no_pin_access``; that a later attempt then reads the first one's access points is
+assumed and was not exercised, since this run needed one attempt), places the fill cells again and
+fails on any net left without wires. The script's comment, which had stated that a later attempt
+reads those access points, was corrected after this run; the change is to the comment alone, but it
+changes the preeco folder's content stamp, so the next ``make route-top-preeco`` runs the reroute
+and the final stage again. The list names net17101 and the nets of the SE pins of the hub's windows
 (``pins u_hub/g_window* SE``, 184 nets): a first run that listed only net17101 and net17907 stopped
 on DRT-1231 at 30% of its first iteration on another window's SE pin,
 u_hub/g_window[6].u_window/g_entry[7].cmd_stored[23]/SE, and was stopped. The reroute's script, the

@@ -81,7 +81,9 @@ utl::info FLW 128 "$dropped listed nets lose their wires and are routed again"
 set route_log $reports/5_3_route_fix.log
 file delete $route_log
 for {set attempt 0} {1} {incr attempt} {
-  # A later attempt reads the access points that the first wrote to the database.
+  # A later attempt skips pin access, so as not to run it again on the whole top;
+  # that it then reads the first attempt's access points is assumed, and no run
+  # has needed a second attempt yet (route-fix-1 routed in one).
   set access [expr {$attempt > 0 ? "-no_pin_access" : ""}]
   set failed [catch {tee -file $route_log -append \
     [list detailed_route {*}$access -output_drc $reports/5_3_eco_drc.rpt -verbose 1]} message]
