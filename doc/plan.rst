@@ -981,6 +981,13 @@ BENCH PASS or BENCH FAIL.
        sch_link_up rises no earlier than the third pc clock edge after the fab end leaves reset.
      -
 
+A second bench, tb/amx_scan_ports_tb.sv (run scan_ports), holds every scan output, test_so_top and
+test_so_slc, at 0 in each half cycle of each clock, in functional mode and in shift mode with the
+scan inputs, scan enable and resets moving, as the interface specification states for the RTL
+(section Top ports). The main bench also runs on the netlists, where the stitched chains drive these
+outputs, so this bench runs on the RTL alone: sign-off runs it in its coverage and mutants checks,
+and a release run counts only the main bench.
+
 The flow runs are recorded under runs/ (run: synth-count-1 for the first synthesis and its cell
 counts, run: slice-place-1 and run: top-place-1 for the first placements). Sign-off is the signoff
 command at both levels. The project scripts cover a scan shift simulation through all chains, a

@@ -20,6 +20,16 @@ synth = "build/flow/$top_run/results/asap7/amx_top/base/1_2_yosys_linked.v"
 odb = "build/flow/$top_run/results/asap7/amx_top/base/6_final.odb"
 gds = "build/flow/$top_run/results/asap7/amx_top/base/6_final.gds"
 
+# The interface specification, section Top ports, ties the RTL's scan outputs to 0. The main bench
+# also runs on the routed netlist, where each scan output is the last register of its chain, so a
+# bench of its own holds them at 0 on the RTL.
+[[extra_bench]]
+top = "amx_scan_ports_tb"
+files = ["tb/amx_bench_pkg.sv", "tb/amx_scan_ports_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=scan_ports"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]

@@ -8,39 +8,7 @@ module amx_tb;
   import amx_scheduler_pkg::*;
   import amx_ref_pkg::*;
 
-  logic fab_clk;
-  logic fab_rst_n;
-  logic cfg_clk;
-  logic cfg_rst_n;
-  logic scan_clk;
-  logic [7:0] pc_clk;
-  logic [7:0] pc_rst_n;
-  logic test_mode;
-  logic test_se;
-  logic [7:0] test_si_top;
-  logic [7:0] test_so_top;
-  logic [63:0] test_si_slc;
-  logic [63:0] test_so_slc;
-  logic [7:0] cl_valid;
-  logic [367:0] cl_cmd;
-  logic [7:0] cl_ready;
-  logic [7:0] cl_ack_valid;
-  logic [63:0] cl_ack_tag;
-  logic [15:0] cl_ack_status;
-  logic [7:0] sch_cmd_valid;
-  logic [575:0] sch_cmd_data;
-  logic [7:0] sch_credit;
-  logic [7:0] sch_rtr_valid;
-  logic [127:0] sch_rtr_data;
-  logic [7:0] sch_rtr_ready;
-  logic [7:0] sch_link_up;
-  logic reg_req;
-  logic reg_write;
-  logic [15:0] reg_addr;
-  logic [31:0] reg_wdata;
-  logic reg_ack;
-  logic [31:0] reg_rdata;
-  logic reg_error;
+  `include "amx_top_ports.svh"
 
   amx_top dut (.*);
 

@@ -53,6 +53,7 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 | Top size | 60,000 planned, 120,000 locked | 62,910 synthesized, 57,478 routed | synth-count-1, top-route-3 |
 | Line and branch coverage | 90% | passed at both levels, in CI | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | bench-workload at df59f17 |
+| Scan outputs in RTL | 0 (the interface specification, section Top ports) | 0 in all 18,262 samples over both modes; the scan-output bench fails with test_so_top, or the slice's test_so, tied to 1 | scan-ports-1 |
 | Slice setup, SS / TT / FF, extracted | met | +11.4 / +172.1 / +212.5 ps | slice-route-7 |
 | Slice hold, SS / TT / FF | met | +31.2 / +16.6 / +8.3 ps | slice-route-7 |
 | Slice router markers, DRC, LVS | none | 0 markers, drc and lvs passed | slice-route-7 |
@@ -79,7 +80,7 @@ the current locked limits (top cells 120,000, static drop 2.4% top and 0.6% slic
 
 Closed: the specification, interface and integration notes (doc/), the Murphi models (model/, with
 the no-entry read rule and a one-way variant), the RTL of both levels with all 40 SRAMs, the
-testbench with its reference model, coverage and mutants at both levels, the constraints of both
+testbench with its reference model, a bench of the RTL's scan outputs, coverage and mutants at both levels, the constraints of both
 levels by mode, and the flow of both levels from synthesis to GDS with scripted ECOs on the routed
 databases. Both levels build again from the committed files on a new machine, the slice with the
 same figures (top-route-8). The slice passes its whole sign-off on the changed RTL and its frozen
@@ -203,7 +204,7 @@ runs/release-1.0.rst):
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/models/ holds the SRAM models for simulation only |
-| tb/ | the top-level testbench, reference model and scheduler model |
+| tb/ | the top-level testbench, reference model and scheduler model, and a bench of the RTL's scan outputs |
 | model/ | Murphi models of the link messages and of the lookup pipeline (`make model`, outside CI) |
 | constraints/ | one SDC per level, modes func and shift |
 | flow/ | ORFS configuration per level and the project's own stages after synthesis |
@@ -219,7 +220,8 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 `make model` also needs the Debian package rumur.
 
 The test command is `make ci`. It runs the bench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, places the slice and fails on an
+`signoff run --only lock,design,bench,coverage,mutants` (coverage and mutants also run the bench of
+the RTL's scan outputs, tb/amx_scan_ports_tb.sv, which holds them at 0), places the slice and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 holds the placed slice to the floorplan and scan plan with flow/check_floorplan.py (and shows that
 check rejecting tests/cases/fp_check_signal_m6.mk), runs `signoff run --early` on the placed slice
