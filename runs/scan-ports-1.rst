@@ -61,8 +61,12 @@ What was run
 
 - ``signoff run signoff/amx_top.toml --only design,coverage,mutants -j 4`` on the tree as committed:
   design, coverage and mutants pass. Lines 99.7% (700 of 702), branches 99.6% (244 of 245), mutants
-  30 of 30 and 20 of 20, with the same figures by the main bench alone. The bench's header comment was
-  reworded after this run started; CI on the final commit runs these checks again.
+  30 of 30 and 20 of 20, with the same figures by the main bench alone. After this run the bench's
+  header comment was reworded and the port declarations of both benches moved to
+  tb/amx_top_ports.svh. ``.ci/run`` on a clean clone of that commit (e94a0b5) gave the same: bench
+  25 of 25, coverage 700 of 702 lines and 244 of 245 branches, mutants 30 of 30 and 20 of 20, and
+  ``make ci`` ended with rc 0. The slice's ``--only design,bench`` passes with the shared
+  declarations (bench 16 of 16).
 
 - ``signoff run signoff/amx_top.toml --only design,bench``: the bench check runs only the main
   bench's twelve runs (25 items, as before).
